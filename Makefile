@@ -30,12 +30,14 @@ ci:
 
 .PHONY: help bench mutants early model ci
 
-# whole sign-off: every stage to GDS and the views, the sign-off command, then the project's own checks
-own_checks := clock-tree cell-mix clock-slew offsets scan-sim reset-sim reset-sim-final
+# whole sign-off: every stage to GDS, the sign-off command, then the hand-off views and the project's own checks
+# A miss in one of them does not stop the others. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+own_checks := views clock-tree cell-mix clock-slew offsets scan-sim reset-sim reset-sim-final
+SIGNOFF_FLAGS ?=
 
-signoff: views
+signoff: finish
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(own_checks); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
 

@@ -39,9 +39,11 @@ set slew_misses [sta::max_slew_violation_count]
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # A routed database without misses passes through unchanged.
+# Hold is repaired to 5 ps, because sign-off's extraction has read port paths up to 3.5 ps worse than this one.
+set hold_margin 5
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
+if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0} {
     utl::info FLW 50 "$mode: no misses after routing, nothing to change"
     write_db $output
     exit
@@ -90,7 +92,7 @@ set_case_analysis $scan_enable [get_ports scan_en]
 
 # setup and hold at SS and FF together
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # only new and resized cells move
 set locked {}

@@ -1,4 +1,5 @@
 set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge"}]
+source flow/libraries.tcl
 read_db $build/cts/tree.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -118,13 +119,61 @@ proc serpentine {entries} {
     return [lmap entry $order {lindex $entry 0}]
 }
 
-set chains [list [with_second_stages [serpentine [dict get $flops ring]]]]
+# flops that reset
+# The reset pins are held asserted and each reset synchronizer is given the state that it settles to, so that every flop whose D input is then constant is known to reset.
+# Each chain ends on such a flop, so that its scan output is known once a reset has been applied.
+foreach port {rst_core_n rst_ring_n scan_en scan_mode} {
+    set_case_analysis 0 [get_ports $port]
+}
+proc settle {inst} {
+    set value [sta::pin_sim_logic_value [get_pins [$inst getName]/D]]
+    if {$value ni {0 1}} {
+        utl::error FLW 24 "[$inst getName] does not settle under reset"
+    }
+    set_case_analysis [expr {1 - $value}] [get_pins [$inst getName]/QN]
+}
+foreach synchronizer {u_core_reset u_ring_reset} {
+    set first [$block findInst "$synchronizer.first_stage\$_DFF_P_"]
+    settle $first
+    settle [dict get $second_stages [$first getName]]
+}
+set reset_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $second_stages [$inst getName]] && $inst ni $followers
+        && [sta::pin_sim_logic_value [get_pins [$inst getName]/D]] in {0 1}} {
+        dict set reset_flops [$inst getName] 1
+    }
+}
+utl::info FLW 25 "[dict size $reset_flops] flops reset"
+
+# The reset flop nearest the end of a chain is moved to its end.
+proc end_on_reset_flop {chain} {
+    lassign [[lindex $chain end] getLocation] end_x end_y
+    set best ""
+    foreach inst $chain {
+        if {![dict exists $::reset_flops [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $inst $distance]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 26 "no flop that resets in the chain ending on [[lindex $chain end] getName]"
+    }
+    set last [lindex $best 0]
+    return [concat [lsearch -all -inline -not -exact $chain $last] [list $last]]
+}
+
+set chains [list [end_on_reset_flop [with_second_stages [serpentine [dict get $flops ring]]]]]
 set core [lsort -real -index 2 [dict get $flops core]]
 set bands 7
 for {set band 0} {$band < $bands} {incr band} {
     set first [expr {$band * [llength $core] / $bands}]
     set last [expr {($band + 1) * [llength $core] / $bands - 1}]
-    lappend chains [with_second_stages [serpentine [lrange $core $first $last]]]
+    lappend chains [end_on_reset_flop [with_second_stages [serpentine [lrange $core $first $last]]]]
 }
 
 # Each scan port meets only a buffer placed at its pin.

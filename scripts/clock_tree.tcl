@@ -65,11 +65,12 @@ set adjusted [concat [dict values $flops] [dict values $read_clocks] \
 set skew [expr {[tcl::mathfunc::max {*}$adjusted] - [tcl::mathfunc::min {*}$adjusted]}]
 
 # port registers
-# These are the clk_core flops that an input with a port budget reaches or that drive an output, as sign-off finds them.
-set budgeted [get_ports {desc_* req_ready rd_* tile_ready scan_in*}]
+# These are the clk_core flops that a north-edge input reaches or that drive a north-edge output.
+set north_inputs [get_ports {desc_valid desc_data* req_ready rd_* tile_ready}]
+set north_outputs [get_ports {desc_ready req_valid req_data* tile_valid tile_data* tile_last tile_user*}]
 set port_flops {}
-foreach pin [concat [get_fanout -from $budgeted -endpoints_only -flat] \
-                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+foreach pin [concat [get_fanout -from $north_inputs -endpoints_only -flat] \
+                    [get_fanin -to $north_outputs -startpoints_only -flat]] {
     set clock_pin [get_full_name [get_cells -of_objects $pin]]/CLK
     if {[dict exists $flops $clock_pin]} {
         dict set port_flops $clock_pin [dict get $flops $clock_pin]
