@@ -94,3 +94,11 @@ offsets: finish
 	  cat $(foreach corner,$(corners),$(tge)/final/offset_$(corner).txt); } > $(offset_table)
 
 .PHONY: cts route eco finish views clock-tree cell-mix clock-slew offsets
+
+# picture of the routed layout, metal 3 to 7
+python_klayout := $(or $(PYTHON_EXE),python3)
+
+layout-picture: finish
+	$(python_klayout) scripts/layout_picture.py $(tge)/final/tge.gds $(tge)/final/tge.png
+
+.PHONY: layout-picture
