@@ -560,8 +560,18 @@ own second stage, so no first stage feeds another flop's scan input or ends a ch
 are stitched after the clock tree is built, and the flops of one clock-tree leaf stay together in
 their chain, because a scan path between leaves of different arrival is what needs hold buffers.
 Only the macro clocks are advanced, so no scan path leaves an advanced clock group. The scan flops
-(SDFH) have only an inverting output, so the data inverts at each stage of a chain. The flow
-writes the chain order for the scan shift simulation.
+(SDFH) have only an inverting output, so the data inverts at each stage of a chain. Each chain
+ends on a flop that resets, so that every ``scan_out`` bit is known after a reset. The flow finds
+those flops by holding both reset pins asserted, settling the reset synchronizers and taking the
+flops whose D input is then constant, and moves the one nearest the chain's end to the end. The
+flow writes the chain order for the scan shift simulation.
+
+In ``shift`` the synchronizer first stages have no hold check on their D input
+(constraints/shift.sdc). ``scan_en`` holds SE at 1 on every scan flop, and the SDFH next state is
+then the inverse of SI whatever D is, so the D pin is never captured in that mode. The path from
+the other clock tree would otherwise need hold buffers for a value that is never used.
+``make shift-exception`` proves both conditions on the final database, from the Liberty next-state
+function and the SE value under the mode's case analysis, and CI runs it on the placed database.
 
 Floorplan
 =========
@@ -629,10 +639,24 @@ Routing and power
 -----------------
 
 Signals route on M1 to M7, with M1 used for pin access. M8 and M9 carry power only. The grid has
-M1 and M2 rails along the rows, M5 straps that also take vias down to each macro's M4 supply
-pins, M6 straps, and an M8 and M9 mesh with the block's supply pins on M9. M6 and M8 both run
-east to west, so sparse M7 straps at a 10.8 um pitch join them. These are the only power shapes
-on a signal layer above M6.
+M1 and M2 rails along the rows, M5 straps, M6 straps, and an M8 and M9 mesh with the block's
+supply pins on M9. M6 and M8 both run east to west, so M7 straps join them at the 5.4 um pitch of
+the M6 straps. These are the only power shapes on a signal layer above M6, and they take about a
+quarter of the M7 tracks, which the signal routing barely uses. The macros draw about four fifths
+of the power through M4 supply pins that run across them, so each macro has its own grid of four
+M5 strap pairs at a 2.16 um pitch, with vias down to every supply pin it crosses and up to M6.
+The pitches were set by the grid study in the run records.
+
+======  ==========  ==========  ===================================
+Layer   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ===================================
+M1, M2  0.018       0.54        rails on the rows
+M5      0.12        5.4         straps, and 2.16 over the macros
+M6      0.288       5.4         straps
+M7      0.544       5.4         straps between M6 and M8
+M8      1.6         5.4         mesh
+M9      1.6         5.4         mesh and supply pins
+======  ==========  ==========  ===================================
 
 Static IR drop is limited to 3% per rail, taking 2 mW per macro at full rate. The supplies are
 fed at the die's bump positions on the M9 straps, one bump per rail every 40 um in each
@@ -645,8 +669,13 @@ Clock tree
 ``clk_core`` insertion delay is at most 350 ps, and skew is at most 80 ps apart from scheduled
 offsets. The 712 north-edge port registers, and the registers that ``req_ready`` and
 ``tile_ready`` reach, must stay within 30 ps of their mean clock arrival, because sign-off holds
-registers on port paths to that window. They sit in one band along the north edge, so the tree
-reaches them at similar depth.
+registers on port paths to that window. Most of them sit in one band along the north edge, but
+the registers that the ready inputs and the return port reach lie deeper in the block. After the
+tree is built, each of the 730 registers that a north-edge port reaches, or that drives one, and
+that arrives more than 10 ps from the mean of all ``clk_core`` registers is moved to a nearby leaf
+whose registers arrive near that mean. A leaf takes at most three of them, so that its own
+registers keep their arrival. Port budgets are counted from that mean, so the move also keeps the
+input hold margin of the late registers.
 
 The clock muxes are placed at their clock pins. A BUFx16f_ASAP7_75t_SL (``core_clock_root``) at
 the output of the ``clk_core`` mux drives the root, because the AO22 mux alone gives a slow edge

@@ -102,3 +102,14 @@ layout-picture: finish
 	$(python_klayout) scripts/layout_picture.py $(tge)/final/tge.gds $(tge)/final/tge.png
 
 .PHONY: layout-picture
+
+# proof of the shift-mode hold exception: SE held at 1 on every first stage, whose next state then ignores D
+shift-exception: finish
+	$(openroad) -log $(tge)/final/shift_exception.log scripts/shift_exception.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(tge)/final/shift_exception.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(tge)/final/shift_exception.log
+
+shift-exception-placed: place
+	TGE_STAGE=place $(openroad) -log $(tge)/place/shift_exception.log scripts/shift_exception.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(tge)/place/shift_exception.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(tge)/place/shift_exception.log
+
+.PHONY: shift-exception shift-exception-placed

@@ -29,6 +29,7 @@ step placed-checks make check-placed
 step reset-simulation make reset-sim
 step early signoff run signoff/tge.toml --early build/tge/place/tge.odb -j "$cores" --out build/signoff/early
 step floorplan make check-floorplan
+step shift-exception make shift-exception-placed
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0
