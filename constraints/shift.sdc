@@ -32,6 +32,11 @@ set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$scan -max 5000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
+# resets
+# The reset pins are asynchronous and enter two-flop synchronizers, as in func.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
 # synchronizer first stages
 # In shift scan_en holds SE at 1, and the next state of every SDFH scan flop is then SI (its Liberty function), so the D pin of a synchronizer's first stage is never captured.
 # Its path crosses from one clock tree to the other, which scan_clk reaches about 100 ps apart, and it has no hold check in func either.

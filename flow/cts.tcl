@@ -87,6 +87,27 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+# taps on the ungated tree
+# A gate hung below another clock gate would take that gate's enable too, so only taps that reach the clock mux through buffers serve.
+proc clock_source {net} {
+    set inverted 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "[$net getName] $inverted"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return "[$inst getName] $inverted"
+        }
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 # Every output of a clk_core tree buffer is a place to hang a gate, at the arrival of that buffer's output.
 proc tree_taps {} {
     set taps {}
@@ -96,7 +117,8 @@ proc tree_taps {} {
         }
         set output [$inst getFirstOutput]
         set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-        if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]
+            || ![string match "*u_core_clock_mux* 0" [clock_source [$output getNet]]]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -145,96 +167,6 @@ proc macro_pin_arrival {gate} {
         }
     }
 }
-
-# north-edge port registers
-# Their port budgets count from the mean arrival of clk_core, so each one more than 10 ps from it is moved to a nearby leaf that arrives near the mean.
-# A leaf takes at most three moved registers, to keep its own sinks where the tree put them.
-proc register_clock_pin {pin} {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq "" || ![string match SDF* [get_property $cell ref_name]]} {
-        return ""
-    }
-    return [get_pins [get_full_name $cell]/CLK]
-}
-
-proc leaves {} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL" || [$inst getSourceType] ne "TIMING"} {
-            continue
-        }
-        set net [[$inst getFirstOutput] getNet]
-        set arrivals {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-            }
-        }
-        if {[llength $arrivals] == 0} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        lappend leaves [list $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $x $y]
-    }
-    return $leaves
-}
-
-proc port_registers {} {
-    set ports [get_ports {desc_valid desc_data* req_ready rd_* tile_ready}]
-    set north {}
-    foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to [get_ports {desc_ready req_valid req_data* tile_valid tile_data* tile_last tile_user*}] -startpoints_only -flat]] {
-        set clock_pin [register_clock_pin $pin]
-        if {$clock_pin ne "" && "clk_core" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
-            dict set north [get_full_name $clock_pin] $clock_pin
-        }
-    }
-    return [dict values $north]
-}
-
-proc port_window {registers} {
-    set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
-    set middle [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    return [list $middle [tcl::mathfunc::max {*}[lmap time $arrivals {expr {abs($time - $middle)}}]]]
-}
-
-set mean [register_mean]
-set registers [port_registers]
-lassign [port_window $registers] port_mean window
-utl::info FLW 31 [format "%d port registers, mean %.1f ps, %.1f ps from it at most, register mean %.1f ps" \
-    [llength $registers] $port_mean $window $mean]
-set dbu [$block getDbUnitsPerMicron]
-set leaves [leaves]
-set added {}
-set moved 0
-foreach pin $registers {
-    if {abs([get_property $pin arrival_max_rise] - $mean) <= 10} {
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] register_x register_y
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net arrival x y
-        if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 3} {
-            continue
-        }
-        set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $mean) + 0.5 * $distance}]
-        if {$best eq "" || $cost < [lindex $best 1]} {
-            set best [list $net $cost]
-        }
-    }
-    set net [lindex $best 0]
-    if {$net eq [$iterm getNet]} {
-        continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-    dict incr added [$net getName]
-    incr moved
-}
-estimate_parasitics -placement
-lassign [port_window $registers] port_mean window
-utl::info FLW 32 [format "%d port registers moved, mean %.1f ps, %.1f ps from it at most" $moved $port_mean $window]
 
 # The read clock is hung level with the registers. The write clock is first hung level too, to measure how much macro input hold it lacks.
 set mean [register_mean]
