@@ -52,7 +52,7 @@ scan_listing ?= build/tge/cts/scan_chains.txt
 scan_bench := tests/scan/tge_scan_tb.sv
 liberty := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 
-build/tge/cts/scan_chains.txt: build/tge/cts/scan.odb ;
+build/tge/cts/scan_chains.txt: build/tge/cts/tge.odb ;
 
 $(dv2)/scan/chains.args: $(scan_netlist) $(scan_listing) tests/scan/scan_chains.py
 	@mkdir -p $(@D)
