@@ -156,8 +156,49 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-detailed_route -output_drc $build/eco/drc_$mode.rpt \
-    -droute_end_iter 64 -verbose 1
+# The router can stop on a pin that it finds without an access point (DRT-1231), on a net that was not touched.
+# The wires of the nets on that cell and on the cells within 2 um of it are then removed, and the routing is run again.
+# The router's messages go to a file of their own, where the pin can be read once it stops.
+set log $build/eco/route_$mode.log
+file delete $log
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectFileAppendBegin $log
+    set failed [catch {detailed_route -output_drc $build/eco/drc_$mode.rpt -droute_end_iter 64 -verbose 1} message]
+    utl::redirectFileEnd
+    if {!$failed} {
+        break
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || [llength $pins] == 0} {
+        error $message
+    }
+    set pin [lindex $pins end]
+    set stuck [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$stuck eq "NULL"} {
+        error $message
+    }
+    set box [$stuck getBBox]
+    set margin [expr {2 * $dbu}]
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin
+            || [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    utl::warn FLW 54 "detailed routing stopped at $pin; $cleared nets near it lose their wires, attempt [expr {$attempt + 1}]"
+}
 check_antennas -report_file $build/eco/antenna_$mode.rpt
 
 write_db $output

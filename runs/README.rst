@@ -18,7 +18,11 @@ cts-1         depth 4              global route    +0.22   0        +5.01     0 
 cts-2         depth 4              clock tree      +0.16   0        +4.82     n/a        n/a    33,137  `clock tree <clock_tree.rst>`_
 full-1        depth 6              detailed route  -8.24   -10.85   -0.8      0          0      n/a     `routing <routing.rst>`_
 full-1 ECO    depth 6              ECO two passes  +5.9    0        -4.2      0          0      n/a     `ECO <eco.rst>`_
+full-2        depth 6              sign-off        +2.8    0        +3.9      0          0      37,693  `full-2 <full_2.rst>`_
+full-3        depth 6              ECO (stopped)   n/a     n/a      n/a       0          0      n/a     `full-2 <full_2.rst>`_
 ============  ===================  ==============  ======  =======  ========  =========  =====  ======  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in
-`queue depth <queue_depth.rst>`_.
+`queue depth <queue_depth.rst>`_, and the grid study on full-1 in `power grid <power_grid.rst>`_.
+Runs full-2 onward are sign-off figures after both ECO passes (setup at SS, hold the worst of both
+modes at FF). full-2 failed equivalence, see its record.
