@@ -33,7 +33,8 @@ set_output_delay {*}$scan -max 5000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
 # resets
-# The reset pins are asynchronous and enter two-flop synchronizers, as in func.
+# The reset pins are asynchronous and enter two-flop synchronizers, as in func. Their input delay only starts the path, which the bound then covers.
+set_input_delay {*}$scan 0 [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
