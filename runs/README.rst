@@ -20,6 +20,7 @@ full-1        depth 6              detailed route  -8.24   -10.85   -0.8      0 
 full-1 ECO    depth 6              ECO two passes  +5.9    0        -4.2      0          0      n/a     `ECO <eco.rst>`_
 full-2        depth 6              sign-off        +2.8    0        +3.9      0          0      37,693  `full-2 <full_2.rst>`_
 full-3        depth 6              ECO (stopped)   n/a     n/a      n/a       0          0      n/a     `full-2 <full_2.rst>`_
+full-4        depth 6              sign-off        +2.2    0        -2.8      0          0      37,235  `full-4 <full_4.rst>`_
 ============  ===================  ==============  ======  =======  ========  =========  =====  ======  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in

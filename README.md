@@ -10,49 +10,52 @@ files that doubles as the reorder store. Tiles of 8x8 32-bit elements leave as r
 256-bit valid/ready port, one line per cycle. Configuration and status ride the die's 8-bit
 register ring. The block is implemented flat in ASAP7 at 1.125 GHz (888.8 ps) as the level `tge`.
 
-![Placed layout](doc/layout.png)
+![Routed layout, metal 3 to 7](doc/layout.png)
 
-The picture shows run place-5 (placement at `QUEUE_DEPTH` 6, before the clock tree): the row of eight
-register files in facing pairs below the north port band, with the address generators, bank queues
-and scheduler to the west.
+The picture shows the routed GDS of run full-4, metal 3 to 7 (`make layout-picture`): the row of
+eight register files in facing pairs below the north port band, under the M5 straps of their own
+grid, with the M7 straps (cyan) and the M6 straps (yellow) of the power grid across the block.
 
 ## Targets and results
 
-Sign-off figures come from `signoff run` on the routed database of run full-1 (`QUEUE_DEPTH` 6), run
-by group (function, logic, timing, layout, decks, project) on one GDS, netlist and database. Slack
-and electrical figures were read again after both ECO passes (runs/eco.rst); the other groups were
-not run again on that database. Setup
-and hold are at SS, TT and FF with extracted parasitics, 5% OCV and the specified uncertainty.
+The figures come from run full-4, a `make signoff` from a clean checkout of commit dd76b8f that
+stopped in its ECO on a router error (DRT-1231), was resumed from the routed database at commit
+4c8ef20 with the ECO's retry, and then ran through both ECO passes, the GDS and one whole
+`signoff run` in both modes at SS, TT and FF, followed by the project's own checks
+([runs/full_4.rst](runs/full_4.rst)). The setup figures of shift mode were read again with the
+corrected shift.sdc of commit 23e4473 on the same database. Setup and hold are with extracted
+parasitics, 5% OCV and the specified uncertainty.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| clk_core period, setup | 888.8 ps | WNS +5.9 ps at SS, +152.0 ps at TT, +220.9 ps at FF after the ECO (-8.2 ps at SS before it) | sign-off slack | met |
-| hold, func | 0 ps at SS and FF | +20.9 ps at SS, -1.1 ps at FF (1 endpoint, tile_ready input) | sign-off slack | open |
-| hold, shift | 0 ps at SS and FF | +20.9 ps at SS, -4.2 ps at FF (3 endpoints, tile_ready input); -119 ps before the ECO | sign-off slack | open |
+| clk_core period, setup | 888.8 ps | WNS +2.2 ps at SS, +149.1 ps at TT, +218.8 ps at FF | sign-off slack | met |
+| hold, func | 0 ps at SS, TT and FF | +18.4 ps at SS, +9.6 ps at TT, +0.8 ps at FF | sign-off slack | met |
+| hold, shift | 0 ps at SS, TT and FF | +18.4 ps at SS, +5.5 ps at TT, -2.8 ps at FF (73 rd_data endpoints) | sign-off slack | open |
+| setup, shift | 10 ns scan_clk | +480.9 ps at SS, +585.1 ps at TT, +640.9 ps at FF (-4.52 ns on the reset pins with the shift.sdc of the run) | sign-off slack | met |
 | throughput, requests | 990 per 1000 cycles | 1000 | `+test=workload` | met |
 | throughput, output lines | 990 per 1000 cycles | 994 | `+test=workload` | met |
-| clk_core insertion delay | at most 350 ps | 326.9 ps SS, 205.2 ps FF | scripts/clock_tree.tcl | met |
-| skew outside scheduled offsets | at most 80 ps | 62.0 ps SS, 38.4 ps FF | scripts/clock_tree.tcl | met |
-| scheduled offsets | within 100 ps, none at port registers | write clocks -76.1 ps SS, -58.8 ps FF | runs/offsets.txt | met |
-| port registers from their mean | within 30 ps | 30.0 ps SS, 19.2 ps FF | scripts/clock_tree.tcl | open (on the limit) |
-| hold buffers | under 8% of standard-cell area | 2.09% at SS and FF | scripts/cell_mix.tcl | met |
-| SLVT share | at most 32% of cells | 10.07% | scripts/cell_mix.tcl | met |
-| static IR drop | at most 3% per rail | VDD passes, VSS 3.37% at the east macro | sign-off ir, bumps at 40 um | open |
-| slew, capacitance, fanout | Liberty and SDC limits | met after the ECO (113 scan-enable pins over 320 ps before it) | sign-off electrical | met |
+| clk_core insertion delay | at most 350 ps | 337.9 ps SS, 258.2 ps TT, 214.7 ps FF | scripts/clock_tree.tcl | met |
+| skew outside scheduled offsets | at most 80 ps | 59.2 ps SS, 45.8 ps TT, 40.9 ps FF | scripts/clock_tree.tcl | met |
+| scheduled offsets | within 100 ps, none at port registers | write clocks -82.1 ps SS, -61.3 ps FF | runs/offsets.txt | met |
+| north-edge port registers from their mean | within 30 ps | 27.0 ps SS, 21.2 ps TT, 18.0 ps FF | scripts/clock_tree.tcl | met |
+| hold buffers | under 8% of standard-cell area | 1.95% at SS and FF | scripts/cell_mix.tcl | met |
+| SLVT share | at most 32% of cells | 10.09% | scripts/cell_mix.tcl | met |
+| static IR drop | at most 3% per rail | 2.41% (16.9 mV), bumps at 40 um | sign-off ir | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 34 to 39 pins over the 320 ps slew limit, worst 355.7 ps at FF | sign-off electrical | open |
 | DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7) | sign-off | met |
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off | met |
 | gate-level simulation | pass | 22 of 22 runs on both netlists | sign-off gatesim | met |
 | scan shift through every chain | pass | 8 chains, 9,355 flops, 0 mismatches | `make scan-sim` | met |
-| four-state reset simulation | no unknown control output | RTL and synthesized netlist pass; final netlist: six scan_out bits unknown | `make reset-sim`, `reset-sim-final` | open |
-| utilization at start | 54% | 54.5% at floorplan, 57.8% routed | check-floorplan, sign-off placement | met |
-| size | about 47,000 instances | 34,421 synthesized cells, 37,350 placed cells | sign-off size, placement | see runs/queue_depth.rst |
+| four-state reset simulation | no unknown control output | RTL, synthesized and final netlists pass | `make reset-sim`, `reset-sim-final` | met |
+| shift-mode hold exception | proved | 7 first stages, SE held at 1, D ignored | `make shift-exception` | met |
+| utilization at start | 54% | 54.5% at floorplan, 57.7% routed | check-floorplan, sign-off placement | met |
+| size | about 47,000 instances | 34,421 synthesized cells, 37,235 placed cells | sign-off size, placement | see runs/queue_depth.rst |
 
-Sign-off power on the workload is 74.9 mW, of which 59.9 mW is the register files' Liberty internal
-power. Figures that rest on the register file's typical-only timing view (macro paths and the write
-offset) are estimates. The figures come from commit 4417a43 (RTL and flow scripts as committed there, with the ECO
-pass before its neighbour-net rule, see runs/eco.rst) and from runs full-1 and full-1 ECO, recorded
-in [runs/](runs/README.rst). The layout picture is of run place-5, the same netlist before the clock
-tree.
+Sign-off power on the workload is 74.8 mW, of which 59.9 mW is the register files' Liberty internal
+power and the specified 2 mW each. Figures that rest on the register file's typical-only timing
+view (macro paths and the write offset) are estimates. The SDC sets no clock-path transition
+limit, so `make clock-slew` has nothing to measure. Every run is recorded in
+[runs/](runs/README.rst), and `runs/signoff.csv` holds the figures of full-4.
 
 ## RTL freeze
 
@@ -62,17 +65,18 @@ review or a failing test.
 
 ## Status
 
-The design is not signed off. Every open sign-off item stands in signoff/pending with its figure and
-cause.
+The design is not signed off: the whole sign-off run of full-4 failed on slack and electrical
+only, and each failing item stands in signoff/pending with its figure and cause.
 
 - Closed: specification, interface and review table (doc/), two Murphi models of the tag and slot
   protocol, the full RTL, the self-checking testbench (eleven runs), coverage (100% of lines and
-  branches) and mutants (30 of 30, 19 of 20 in control logic), gate-level simulation, equivalence,
-  crossings, DRC, LVS, routing, the scan shift simulation and the clock-tree targets.
-- Open: hold at FF on the tile_ready input (-1.1 ps in func, -4.2 ps in shift), VSS drop at the
-  east macro, unknown scan outputs after reset on the final netlist, the port-register window at SS,
-  and one uninterrupted `make signoff` from a clean checkout. The groups other than slack and
-  electrical have not been run again on the database after the ECO.
+  branches) and mutants, gate-level simulation, equivalence, crossings, DRC, LVS, routing, power,
+  static IR drop with the strengthened grid, the scan shift simulation, the four-state reset
+  simulation on every netlist, the proof of the shift-mode exception, the clock-tree targets and
+  the hand-off views.
+- Open: hold in shift at FF on 73 `rd_data` endpoints (-2.8 ps), slew on 34 to 39 pins of one
+  high-fanout net after the ECO's reroute, and a `make signoff` that runs from a clean checkout to
+  the end without a stop.
 
 ## Tools
 
@@ -87,15 +91,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/tge.toml --only lock,design,bench,mutants`, the flow through placement
-with its constraint, macro and supply checks, the four-state reset simulation, `signoff run --early`
-on the placed database and the floorplan check.
+It runs `signoff run signoff/tge.toml --only lock,design,bench,coverage,mutants`, the flow through
+placement with its constraint, macro and supply checks, the four-state reset simulation,
+`signoff run --early` on the placed database, the floorplan check and the proof of the shift-mode
+exception on the placed database.
 
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
-| `make signoff` | every stage to GDS, the views, the whole sign-off run and the project's own scripts |
+| `make signoff` | every stage to GDS, the whole sign-off run, then the views and the project's own scripts (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make shift-exception` | the proof of the shift-mode hold exception on the final database |
+| `make layout-picture` | the picture of the routed layout |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode |
 | `make model` | the Murphi models (outside CI) |
 | `make reset-sim`, `make scan-sim` | the four-state reset and scan shift simulations |
