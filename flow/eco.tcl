@@ -38,11 +38,28 @@ unset_case_analysis [get_ports scan_en]
 set slew_misses [sta::max_slew_violation_count]
 set_case_analysis $scan_enable [get_ports scan_en]
 
+# Hold in shift is read and repaired with scan_en free as well.
+# The library makes the hold check of a scan flop's D pin conditional on SE low, and OpenSTA here drops it under the case analysis,
+# while sign-off times it in shift too (run full-4: 73 rd_data endpoints at -2.8 ps in shift at FF that this session did not see).
+# Those D endpoints below 10 ps in shift had at least 223 ps of func setup slack in full-4, so their hold buffers cost func nothing.
+proc hold_view {} {
+    if {$::mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+proc mode_view {} {
+    set_case_analysis $::scan_enable [get_ports scan_en]
+}
+
 # A routed database without misses passes through unchanged.
-# Hold is repaired to 5 ps, because sign-off's extraction has read port paths up to 3.5 ps worse than this one.
-set hold_margin 5
+# Hold is repaired to 5 ps in func and 10 ps in shift. Sign-off times each corner alone, where the port reference that its helper picks,
+# the register nearest the mean arrival, is another than the one picked here with SS and FF loaded together;
+# in full-4 port paths read 4.2 ps worse at FF in func and 4.8 ps worse in shift. The shift pass adds no func path delay that matters (above).
+set hold_margin [expr {$mode eq "func" ? 5 : 10}]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+hold_view
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+mode_view
 if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0} {
     utl::info FLW 50 "$mode: no misses after routing, nothing to change"
     write_db $output
@@ -61,38 +78,65 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# scan enable tree
-# The resizer has no parasitics for a routed net and would judge this tree without its wires.
-# Instead, the SE pins that come within 10% of the slew limit are moved, net by net, to a new buffer placed at their centre.
+# slew on signal nets
+# The resizer has no parasitics for a routed net and would judge it without its wires.
+# Instead, every net with an input pin within 10% of the slew limit on the extracted wires is rebuilt as a two-level tree:
+# its loads are cut by halves, along the longer side of their box, into groups of at most 24 pins, and each group gets a new buffer at its centre.
+# All input pins outside the clock network are read, scan enable included (run full-4: a 119-pin net from a placement buffer read 205 ps
+# on global-route parasitics and 345 ps routed). Moving only the slow pins to one buffer left the rest of such a net long: in trial
+# eco-1 on the full-4 database the rerouted remainders of three scan-enable nets read up to 355 ps.
+# scan_en is held constant in both modes, so its pins are read with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
 set dbu [$block getDbUnitsPerMicron]
 set threshold [expr {0.9 * [sta::max_slew_check_limit]}]
 set slow {}
-foreach pin [get_pins */SE] {
-    if {[get_property $pin slew_max] > $threshold} {
-        dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    if {[get_property $pin slew_max] > $threshold && [llength [get_property $pin clocks]] == 0} {
+        dict set slow [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
     }
+}
+proc pin_location {pin} {
+    return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+}
+# groups of at most 24 loads, each a list of {x y pin}
+proc load_groups {loads} {
+    if {[llength $loads] <= 24} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
 }
 set split 0
-dict for {net pins} $slow {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-        set x [expr {$x + [lindex $location 0]}]
-        set y [expr {$y + [lindex $location 1]}]
+set buffers 0
+set split_nets {}
+dict for {name net} $slow {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        lappend loads [concat [pin_location $pin] [list $pin]]
     }
-    set centre [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -location $centre \
-        -buffer_name scan_enable_split_$split -net_name scan_enable_split_$split
+    lappend split_nets [sta::sta_to_db_net $net]
+    foreach group [load_groups $loads] {
+        set x [tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]
+        set y [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]
+        set centre [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+        insert_buffer -net $name -load_pins [lmap load $group {lindex $load 2}] -buffer_cell BUFx12f_ASAP7_75t_L -location $centre \
+            -buffer_name slew_split_${mode}_ -net_name slew_split_${mode}_
+        incr buffers
+    }
     incr split
 }
-utl::info FLW 53 "$split scan enable nets split"
+utl::info FLW 53 "$split nets rebuilt for slew with $buffers buffers"
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # setup and hold at SS and FF together
 repair_timing -setup -repair_tns 100
+hold_view
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+mode_view
 
 # only new and resized cells move
 set locked {}
@@ -120,7 +164,12 @@ foreach inst [$block getInsts] {
         lappend changed [list [expr {[$box xMin] - $dbu}] [$box yMin] [expr {[$box xMax] + $dbu}] [$box yMax]]
     }
 }
+# A split net keeps its old wire up to the pins that it gave away, where that wire would now block the new net's pins,
+# so it is routed again as well (run full-4 stopped on DRT-1231 at such a scan-enable pin).
 set touched {}
+foreach net $split_nets {
+    dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach area $changed {
