@@ -85,6 +85,7 @@ global_route -start_incremental
 # All input pins outside the clock network are read, scan enable included (run full-4: a 119-pin net from a placement buffer read 205 ps
 # on global-route parasitics and 345 ps routed). Moving only the slow pins to one buffer left the rest of such a net long: in trial
 # eco-1 on the full-4 database the rerouted remainders of three scan-enable nets read up to 355 ps.
+# Buffers and nets get prefixes of their own: with one name for both, a parasitics reader takes a node such as NAME:12 for a pin.
 # scan_en is held constant in both modes, so its pins are read with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
 set dbu [$block getDbUnitsPerMicron]
@@ -124,7 +125,7 @@ dict for {name net} $slow {
         set y [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]
         set centre [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
         insert_buffer -net $name -load_pins [lmap load $group {lindex $load 2}] -buffer_cell BUFx12f_ASAP7_75t_L -location $centre \
-            -buffer_name slew_split_${mode}_ -net_name slew_split_${mode}_
+            -buffer_name slew_buffer_${mode}_ -net_name slew_net_${mode}_
         incr buffers
     }
     incr split

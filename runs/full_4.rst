@@ -25,9 +25,11 @@ violations stayed through all 64 iterations of the func pass (Recheck 79, end-of
 metal spacing 16, short 5, end-of-line spacing 2). The shift pass, which rerouted 370 more nets,
 reached 0 violations, and sign-off's routing and DRC checks pass on the final database.
 
-The retry did leave a cost. The rerouted nets include net5292, a buffered net of 119 pins, whose
-longer wiring puts 34 to 39 pins over the 320 ps slew limit (worst 355.7 ps at FF). The ECO repairs
-slew only on the scan-enable nets, so these stand open.
+Sign-off then found 34 to 39 pins over the 320 ps slew limit (worst 355.7 ps at FF), all on
+net5292, a placement buffer's net of 119 pins. This record first put them down to the retry's
+reroute. A later reading of the routed database before the ECO (see `ECO trials <eco_trials.rst>`_)
+showed them there already, 345.4 ps at SS: global-route parasitics had put the net at 205 ps, and
+the ECO repaired slew only on the scan-enable nets.
 
 Sign-off
 --------
@@ -51,8 +53,11 @@ gate-level simulation                 22 of 22
 The shift setup miss came from shift.sdc: the bound of 888.8 ps on the reset pins applied to
 paths that the mode's blanket input delay of 5 ns had already started. Commit 23e4473 starts them
 at zero input delay, as func does, and the slack group was run again on the same database with it
-(setup in shift then read +480.9 ps at SS, and every other slack figure was unchanged). The shift ECO pass ran with the miss in its constraints, and the 73 hold endpoints
-on ``rd_data`` were left 2.8 ps short. No ECO has been run with the corrected file.
+(setup in shift then read +480.9 ps at SS, and every other slack figure was unchanged). This record first put the 73 hold endpoints on ``rd_data``, 2.8 ps short, down to that
+miss in the shift ECO pass's constraints. The cause found later is another (see
+`ECO trials <eco_trials.rst>`_): sign-off times the hold check of a scan flop's D pin in shift,
+which the library makes conditional on SE low and which OpenSTA drops in the ECO's session under
+the case analysis on scan_en, so the ECO never saw these endpoints.
 
 The project's own checks on the final database all pass: the scan shift simulation on 8 chains,
 the four-state reset simulation (every chain now ends on a flop that resets), the shift-mode
