@@ -56,7 +56,10 @@ shift, hold is read and repaired with scan_en free to a 10 ps margin.
   rerouted, detailed routing from 2,083 violations to 0 with no stop. Read again on the pass's
   extracted parasitics in func: setup +2.3 ps, hold +4.5 ps, 0 slew misses (with the naming fault
   below, so the new nets' figures are not sure).
-- shift pass: hold -89.2 ps with scan_en free at the start; 700 endpoints repaired.
+- shift pass: hold -89.2 ps with scan_en free at the start; 700 endpoints repaired to 10 ps,
+  4,941 nets rerouted, detailed routing to 0 violations.
+
+The trial was not signed off; run full-5 then ran the changed ECO from a clean checkout.
 
 In this trial the new buffers and their nets had the same names, and the parasitics reader then
 took net nodes such as ``NAME:12`` for pins (STA-1652). The names now differ.

@@ -12,50 +12,51 @@ register ring. The block is implemented flat in ASAP7 at 1.125 GHz (888.8 ps) as
 
 ![Routed layout, metal 3 to 7](doc/layout.png)
 
-The picture shows the routed GDS of run full-4, metal 3 to 7 (`make layout-picture`): the row of
+The picture shows the routed GDS of run full-5, metal 3 to 7 (`make layout-picture`): the row of
 eight register files in facing pairs below the north port band, under the M5 straps of their own
 grid, with the M7 straps (cyan) and the M6 straps (yellow) of the power grid across the block.
 
 ## Targets and results
 
-The figures come from run full-4, a `make signoff` from a clean checkout of commit dd76b8f that
-stopped in its ECO on a router error (DRT-1231), was resumed from the routed database at commit
-4c8ef20 with the ECO's retry, and then ran through both ECO passes, the GDS and one whole
-`signoff run` in both modes at SS, TT and FF, followed by the project's own checks
-([runs/full_4.rst](runs/full_4.rst)). The setup figures of shift mode were read again with the
-corrected shift.sdc of commit 23e4473 on the same database. Setup and hold are with extracted
-parasitics, 5% OCV and the specified uncertainty.
+The figures come from run full-5, one uninterrupted `make signoff FLOW_THREADS=11` from a clean
+checkout of commit a83aa96: synthesis, placement, the clock trees, routing, both ECO passes, the GDS,
+one whole `signoff run` in both modes at SS, TT and FF and the project's own checks
+([runs/full_5.rst](runs/full_5.rst)). That sign-off run failed only on the pending rows that
+full-4 had left, whose items now passed. With the rows removed, a second whole `signoff run` on the
+same build printed SIGNOFF PASS; its figures are in runs/signoff.csv. Setup and hold are with
+extracted parasitics, 5% OCV and the specified uncertainty.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| clk_core period, setup | 888.8 ps | WNS +2.2 ps at SS, +149.1 ps at TT, +218.8 ps at FF | sign-off slack | met |
-| hold, func | 0 ps at SS, TT and FF | +18.4 ps at SS, +9.6 ps at TT, +0.8 ps at FF | sign-off slack | met |
-| hold, shift | 0 ps at SS, TT and FF | +18.4 ps at SS, +5.5 ps at TT, -2.8 ps at FF (73 rd_data endpoints) | sign-off slack | open |
-| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +480.9 ps at SS (on the reset pins), +585.1 ps at TT, +640.9 ps at FF (-4.52 ns on the reset pins with the shift.sdc of the run) | sign-off slack | met |
+| clk_core period, setup | 888.8 ps | WNS +2.8 ps at SS, +149.2 ps at TT, +219.1 ps at FF | sign-off slack | met |
+| hold, func | 0 ps at SS, TT and FF | +28.1 ps at SS, +16.3 ps at TT, +5.0 ps at FF | sign-off slack | met |
+| hold, shift | 0 ps at SS, TT and FF | +28.1 ps at SS, +16.0 ps at TT, +4.2 ps at FF | sign-off slack | met |
+| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +463.2 ps at SS (on the reset pins), +575.1 ps at TT, +635.7 ps at FF | sign-off slack | met |
 | throughput, requests | 990 per 1000 cycles | 1000 | `+test=workload` | met |
 | throughput, output lines | 990 per 1000 cycles | 994 | `+test=workload` | met |
-| clk_core insertion delay | at most 350 ps | 337.9 ps SS, 258.2 ps TT, 214.7 ps FF | scripts/clock_tree.tcl | met |
-| skew outside scheduled offsets | at most 80 ps | 59.2 ps SS, 45.8 ps TT, 40.9 ps FF | scripts/clock_tree.tcl | met |
-| scheduled offsets | within 100 ps, none at port registers | write clocks -82.1 ps SS, -61.3 ps FF | runs/offsets.txt | met |
-| north-edge port registers from their mean | within 30 ps | 27.0 ps SS, 21.2 ps TT, 18.0 ps FF | scripts/clock_tree.tcl | met |
-| hold buffers | under 8% of standard-cell area | 1.95% at SS and FF | scripts/cell_mix.tcl | met |
-| SLVT share | at most 32% of cells | 10.09% | scripts/cell_mix.tcl | met |
-| static IR drop | at most 3% per rail | 2.41% (16.9 mV), bumps at 40 um | sign-off ir | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 34 to 39 pins over the 320 ps slew limit, worst 355.7 ps at FF | sign-off electrical | open |
+| clk_core insertion delay | at most 350 ps | 337.3 ps SS, 257.3 ps TT, 213.6 ps FF | scripts/clock_tree.tcl | met |
+| skew outside scheduled offsets | at most 80 ps | 58.8 ps SS, 45.2 ps TT, 39.8 ps FF | scripts/clock_tree.tcl | met |
+| scheduled offsets | within 100 ps, none at port registers | write clocks -82.2 ps SS, -61.5 ps FF | runs/offsets.txt | met |
+| north-edge port registers from their mean | within 30 ps | 27.4 ps SS, 21.5 ps TT, 18.1 ps FF | scripts/clock_tree.tcl | met |
+| hold buffers | under 8% of standard-cell area | 2.71% at SS and FF | scripts/cell_mix.tcl | met |
+| SLVT share | at most 32% of cells | 9.91% | scripts/cell_mix.tcl | met |
+| static IR drop | at most 3% per rail | 2.43% on VSS (17.0 mV), 2.27% on VDD, bumps at 40 um | sign-off ir | met |
+| slew, capacitance, fanout | Liberty and SDC limits | worst slew 277.4 ps at FF against 320 ps | sign-off electrical | met |
 | DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7) | sign-off | met |
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off | met |
 | gate-level simulation | pass | 22 of 22 runs on both netlists | sign-off gatesim | met |
 | scan shift through every chain | pass | 8 chains, 9,355 flops, 0 mismatches | `make scan-sim` | met |
 | four-state reset simulation | no unknown control output | RTL, synthesized and final netlists pass | `make reset-sim`, `reset-sim-final` | met |
 | shift-mode hold exception | proved | 7 first stages, SE held at 1, D ignored | `make shift-exception` | met |
-| utilization at start | 54% | 54.5% at floorplan, 57.7% routed | check-floorplan, sign-off placement | met |
-| size | about 47,000 instances | 34,421 synthesized cells, 37,235 placed cells | sign-off size, placement | see runs/queue_depth.rst |
+| utilization at start | 54% | 54.5% at floorplan; 57.6% routed (standard cells without fill and the macros, over the core) | check-floorplan, sign-off placement survey | met |
+| size | about 47,000 instances | 34,421 synthesized cells, 37,898 placed cells without fill | sign-off size, placement survey | see runs/queue_depth.rst |
 
-Sign-off power on the workload is 74.8 mW, of which 59.9 mW is the register files' Liberty internal
+Sign-off power on the workload is 74.9 mW, of which 59.9 mW is the register files' Liberty internal
 power and the specified 2 mW each. Figures that rest on the register file's typical-only timing
 view (macro paths and the write offset) are estimates. The SDC sets no clock-path transition
 limit, so `make clock-slew` has nothing to measure. Every run is recorded in
-[runs/](runs/README.rst), and `runs/signoff.csv` holds the figures of full-4.
+[runs/](runs/README.rst), and `runs/signoff.csv` holds the figures of the passing sign-off run on
+the full-5 build.
 
 ## RTL freeze
 
@@ -65,18 +66,26 @@ review or a failing test.
 
 ## Status
 
-The design is not signed off: the whole sign-off run of full-4 failed on slack and electrical
-only, and each failing item stands in signoff/pending with its figure and cause.
+The design is signed off at the commit that records run full-5: the whole `signoff run` on the
+full-5 build printed SIGNOFF PASS with signoff/pending empty, and the project's own checks all pass
+on the final database.
 
 - Closed: specification, interface and review table (doc/), two Murphi models of the tag and slot
   protocol, the full RTL, the self-checking testbench (eleven runs), coverage (100% of lines and
   branches) and mutants, gate-level simulation, equivalence, crossings, DRC, LVS, routing, power,
-  static IR drop with the strengthened grid, the scan shift simulation, the four-state reset
-  simulation on every netlist, the proof of the shift-mode exception, the clock-tree targets and
-  the hand-off views.
-- Open: hold in shift at FF on 73 `rd_data` endpoints (-2.8 ps), slew on 34 to 39 pins of one
-  high-fanout net after the ECO's reroute, and a `make signoff` that runs from a clean checkout to
-  the end without a stop.
+  static IR drop with the strengthened grid, setup and hold in both modes at SS, TT and FF, slew,
+  the scan shift simulation, the four-state reset simulation on every netlist, the proof of the
+  shift-mode exception, the clock-tree targets, the hand-off views, and one `make signoff` from a
+  clean checkout to the end without a stop.
+- Open: one mutant of the sign-off's control draw survives in both full-4 and full-5 (the reset
+  term of the return port's clock-gate enable, `rd_valid | reset` in rtl/tge_return.sv, inverted).
+  The mutants group passes with it, but the bench has no check that sees it, and no better test has
+  been written yet.
+- Weaknesses: shift hold at FF has 4.2 ps of slack and func hold 5.0 ps, both on `rd_data` port
+  paths into the return port registers, because the ECO times each pass with SS and FF loaded
+  together and picks another port reference register than sign-off does at FF alone (see
+  [runs/eco_trials.rst](runs/eco_trials.rst)). In shift the ECO reads hold with scan_en free, so it
+  also repairs paths from the scan_en port that sign-off does not time.
 
 ## Tools
 
