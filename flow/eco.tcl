@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
     }
 }
 # A split net keeps its old wire up to the pins that it gave away, where that wire would now block the new net's pins,
-# so it is routed again as well (run full-4 stopped on DRT-1231 at such a scan-enable pin).
+# so it is routed again as well.
 set touched {}
 foreach net $split_nets {
     dict set touched [$net getName] $net
