@@ -24,7 +24,8 @@ one whole `signoff run` in both modes at SS, TT and FF and the project's own che
 ([runs/full_5.rst](runs/full_5.rst)). That sign-off run failed only on the pending rows that
 full-4 had left, whose items now passed. With the rows removed, a second whole `signoff run` on the
 same build printed SIGNOFF PASS; its figures are in runs/signoff.csv. Setup and hold are with
-extracted parasitics, 5% OCV and the specified uncertainty.
+extracted parasitics, 5% OCV and the specified uncertainty. Since a83aa96 the flow has changed in
+one comment of flow/eco.tcl only.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
