@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 47,000 instances; the ceiling is twice that
-cells = 94000
+# The estimate of 47,000 instances was corrected after trial synthesis to 34,400 synthesized cells at
+# QUEUE_DEPTH 6, the top of its range. The setting is twice the corrected size.
+cells = 68800
 
 [limits]
 ir_drop_pct = 3.0
@@ -107,3 +108,8 @@ min = 990
 [[goal]]
 figure = "bench_out_lines_per_kcycle"
 min = 990
+
+# outline at RTL freeze: 172.80 x 86.40 um, a 2:1 rectangle at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14930
