@@ -10,8 +10,8 @@ data out as 8x8 tiles of 32-bit elements, either by rows or by columns. It moves
 clock cycle in each direction.
 
 The block is one flat hardened level named ``tge`` (top module ``tge``) in ASAP7. It contains eight
-128x64 1R1W register-file macros (``fakeregfile_128x64``) and is planned at about 47,000
-standard-cell instances. The main clock ``clk_core`` runs at 1.125 GHz (888.8 ps). One level is
+128x64 1R1W register-file macros (``fakeregfile_128x64``) and is planned at about 34,400
+synthesized standard cells. The main clock ``clk_core`` runs at 1.125 GHz (888.8 ps). One level is
 used because the block is small for a partition boundary, both of its critical paths lie inside it,
 and the die integrates it as one macro.
 
@@ -162,9 +162,8 @@ Bank queues
 
 Sixteen queues, one per bank, hold entries of {line address, tag, row hit}. The depth is the
 parameter ``QUEUE_DEPTH`` in ``rtl/tge_pkg.sv``. It moves the block size more than any other
-parameter. It was planned at 4 and allowed from 2 to 6, and it is set to 6, the value that comes
-nearest the planned size. The synthesized netlist has 24,837 cells at depth 2 and 34,006 at depth 6
-(about 29,400 at depth 4), and every testbench run gives the same rates at depths 2, 4 and 6.
+parameter (see Block size). It was planned at 4 and allowed from 2 to 6, and it is set to 6, the top
+of its range. Every testbench run gives the same rates at depths 2, 4 and 6.
 
 The full flag of a queue is a register, so a full queue that issues accepts a push one cycle
 later. A queue that holds ``QUEUE_DEPTH`` - 1 entries pushes and issues in every cycle, which keeps
@@ -183,8 +182,8 @@ entry is empty, fewer than 64 requests are outstanding and the drain window is c
 nonempty queue offers its head. Head j is preferred over head i by the first of these rules that
 separates them:
 
-1. aged: a head whose pass count has reached ``AGE_LIMIT`` beats one that has not, and between two
-   aged heads the one that became head earlier wins (rule 4)
+1. aged: an aged head beats one that is not aged, and between two aged heads rules 2 and 3 are
+   skipped, so rule 4 decides
 2. other group: a head whose bank group differs from that of the last granted request beats one
    in that group (after reset all groups count as other)
 3. row hit: a head with its row-hit bit at 1 beats one at 0
@@ -192,15 +191,29 @@ separates them:
    same cycle the lower bank wins
 
 The order is total, so one head is granted. A head becomes head when it is pushed into an empty
-queue or when the entry ahead of it is granted. Its pass count starts at 0, is increased in every
-cycle in which another bank is granted while it waits, and saturates at 15. The aged flag is a
-register, so a head becomes aged in the cycle after its count reaches ``AGE_LIMIT``. With
-``AGE_LIMIT`` at 0 every head is aged at once and the choice is by waiting order only.
+queue or when the entry ahead of it is granted.
 
-Every pair of heads is ranked from registered state (a pairwise age matrix of 120 bits, the aged
-flags and the row-hit bits), so the select is one level of pairwise terms and closes in one
-cycle. Aged heads are served in waiting order, so once a head is aged at most 15 other aged heads
-can be granted before it.
+Each bank has a 4-bit pass count and an aged flag, both cleared by the core reset. At the edge at
+which a head becomes head, its count is cleared, and its aged flag is set if ``AGE_LIMIT`` is 0 and
+cleared otherwise. At each later edge at which a request is granted to another bank while the head
+waits, the count is increased, saturating at 15, and the aged flag is loaded with the comparison of
+the increased count against ``AGE_LIMIT`` (aged when the count is at least ``AGE_LIMIT``). The flag
+is therefore set at the same edge at which the count reaches ``AGE_LIMIT``, after ``AGE_LIMIT``
+grants to other banks. Both are updated only at these edges, so a new ``AGE_LIMIT`` value reaches a
+waiting head at the next grant, and a head whose count is then below a raised limit loses its flag.
+With ``AGE_LIMIT`` at 0 every head is aged from its first cycle and the choice is by waiting order
+only.
+
+Every pair of heads is ranked from registered state (a waiting-order matrix of 120 bits, the aged
+flags, the group flags and the row-hit bits), so the select is one level of pairwise terms and
+closes in one cycle. The group flags are set by the core reset and loaded at each grant. The
+matrix has no reset. Its bit for a pair is written whenever either head of the pair becomes head,
+so it holds for any two heads that are present.
+
+While ``AGE_LIMIT`` is unchanged, a head counts each grant to another bank made since it became
+head, so an older head is aged no later than a younger one. An aged head can then be passed only
+by older aged heads, at most 15, so a head is granted after at most ``AGE_LIMIT`` + 15 grants to
+other banks.
 
 Request port
 ------------
@@ -290,6 +303,24 @@ same edge (e2), the macro read with the read-select register (e3) and the output
 
 Sizes and rates
 ===============
+
+Block size
+----------
+
+The block is planned at about 34,400 synthesized standard cells with ``QUEUE_DEPTH`` at 6. The
+queue depth study in the run records (Queue depth and throughput) synthesized the netlist at each
+depth of the allowed range:
+
+=====  =================
+Depth  Synthesized cells
+=====  =================
+2      24,837
+4      about 29,400
+6      34,006
+=====  =================
+
+The frozen RTL synthesizes to 34,421 cells at depth 6. An earlier estimate of 47,000 instances lay
+above the whole range, and it was replaced by the synthesized size after trial synthesis.
 
 Throughput
 ----------
@@ -582,11 +613,12 @@ Outline
 The outline is a 2:1 rectangle with its long side to the north, sized for 54% utilization of the
 core area by the scan-inserted netlist and the macros. The core is inset by four rows (1.08 um)
 on every side, and the height is rounded to whole rows (0.27 um). For an area A of cells and
-macros the core needs A / 0.54, so the long side is about the square root of 2A / 0.54 plus the
-inset. The planned 8,000 um2 gives about 172 x 86 um. The floorplan script computes the outline
-from the synthesized netlist, and the first full-size netlist (``QUEUE_DEPTH`` 4, 6,716 um2 after
-the scan flops are swapped in) gives a die of 160.92 x 80.46 um. The eight macros take
-8 x 8.36 x 33.6 = 2,247 um2 of the core.
+macros the core needs A / 0.54, so the long side of the die is about the square root of 2A / 0.54
+plus three insets (3.24 um). The floorplan script computes the outline from the synthesized
+netlist. At ``QUEUE_DEPTH`` 6 the cells and macros take 7,762 um2 after the scan flops are swapped
+in, which gives a die of 172.80 x 86.40 um (14,929.9 um2) and a core of 170.64 x 84.24 um. The
+eight macros take 8 x 8.36 x 33.6 = 2,247 um2 of the core. The outline is frozen with the RTL, and
+the die area must stay at most 14,930 um2.
 
 Pins
 ----
@@ -606,9 +638,9 @@ total                 712
 
 The pins are on M5, with bus bits in ascending order from west to east. They are spread evenly
 from 2.16 um inside the west corner to 2.16 um inside the east corner, each on an M5 track
-(0.048 um). On the 160.92 um edge the 711 gaps are 0.220 um each, or 4.6 tracks, and on a 172 um
-edge they would be 0.236 um. The descriptor and request pins take the western quarter of the
-edge, and the read data and tile pins the eastern three quarters.
+(0.048 um). On the 172.80 um edge the 711 gaps are 0.237 um on average, or 4.9 tracks. The
+descriptor and request pins take the western quarter of the edge, and the read data and tile pins
+the eastern three quarters.
 
 The ring, clock, reset and scan pins are on the west edge on M4, at a pitch of 20 tracks
 (0.96 um), from north to south in this order: ``ring_in_*``, ``ring_out_*``, ``clk_ring``,

@@ -3,26 +3,29 @@ Runs
 
 Every flow run that decided something has a record beside this table. Figures are from the
 project's own reports of the stage named (setup at SS, hold at FF, both with 5% OCV, the 10% macro
-derate and the specified uncertainty). Cells are placed standard cells without taps and fill.
-Placement and clock-tree figures use estimated parasitics, global-route figures the router's.
+derate and the specified uncertainty). Cells are placed standard cells without taps and fill, and
+area is their area. Utilization counts those cells, the taps and the macros over the core, as
+sign-off's placement check does. Placement and clock-tree figures use estimated parasitics,
+global-route figures the router's. Area figures come from the run's reports or from its database
+of the stage named, and are marked not recorded where neither survives.
 
-============  ===================  ==============  ======  =======  ========  =========  =====  ======  ======================
-Run           Netlist              Stage reached   WNS ps  TNS ps   Hold ps   Overflow   DRC    Cells   Record
-============  ===================  ==============  ======  =======  ========  =========  =====  ======  ======================
-place-1       depth 4, first RTL   placement       +21.7   0        -22.5     n/a        n/a    28,118  `placement <placement.rst>`_
-place-2       depth 4              placement       +43.6   0        -25.7     n/a        n/a    29,453  `placement <placement.rst>`_
-place-3       depth 4              global route    +16.2   0        -24.0     0          n/a    29,138  `placement <placement.rst>`_
-place-4       depth 4              floorplan       n/a     n/a      n/a       n/a        n/a    n/a     `placement <placement.rst>`_
-place-5       depth 6              placement       +22.4   0        -25.8     n/a        n/a    34,345  `placement <placement.rst>`_
-cts-1         depth 4              global route    +0.22   0        +5.01     0          n/a    31,501  `clock tree <clock_tree.rst>`_
-cts-2         depth 4              clock tree      +0.16   0        +4.82     n/a        n/a    33,137  `clock tree <clock_tree.rst>`_
-full-1        depth 6              detailed route  -8.24   -10.85   -0.8      0          0      n/a     `routing <routing.rst>`_
-full-1 ECO    depth 6              ECO two passes  +5.9    0        -4.2      0          0      n/a     `ECO <eco.rst>`_
-full-2        depth 6              sign-off        +2.8    0        +3.9      0          0      37,693  `full-2 <full_2.rst>`_
-full-3        depth 6              ECO (stopped)   n/a     n/a      n/a       0          0      n/a     `full-2 <full_2.rst>`_
-full-4        depth 6              sign-off        +2.2    0        -2.8      0          0      37,235  `full-4 <full_4.rst>`_
-full-5        depth 6              sign-off pass   +2.8    0        +4.2      0          0      37,898  `full-5 <full_5.rst>`_
-============  ===================  ==============  ======  =======  ========  =========  =====  ======  ======================
+============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
+Run           Netlist              Stage reached   WNS ps  TNS ps   Hold ps   Overflow   DRC    Cells   Area um2      Utilization   Record
+============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
+place-1       depth 4, first RTL   placement       +21.7   0        -22.5     n/a        n/a    28,118  not recorded  54.6%         `placement <placement.rst>`_
+place-2       depth 4              placement       +43.6   0        -25.7     n/a        n/a    29,453  not recorded  not recorded  `placement <placement.rst>`_
+place-3       depth 4              global route    +16.2   0        -24.0     0          n/a    29,138  not recorded  54.7%         `placement <placement.rst>`_
+place-4       depth 4              floorplan       n/a     n/a      n/a       n/a        n/a    n/a     not recorded  not recorded  `placement <placement.rst>`_
+place-5       depth 6              placement       +22.4   0        -25.8     n/a        n/a    34,345  5,553.6       54.7%         `placement <placement.rst>`_
+cts-1         depth 4              global route    +0.22   0        +5.01     0          n/a    31,501  4,969.6       58.6%         `clock tree <clock_tree.rst>`_
+cts-2         depth 4              clock tree      +0.16   0        +4.82     n/a        n/a    33,137  5,067.3       59.4%         `clock tree <clock_tree.rst>`_
+full-1        depth 6              detailed route  -8.24   -10.85   -0.8      0          0      n/a     5,988.8       57.8%         `routing <routing.rst>`_
+full-1 ECO    depth 6              ECO two passes  +5.9    0        -4.2      0          0      n/a     not recorded  not recorded  `ECO <eco.rst>`_
+full-2        depth 6              sign-off        +2.8    0        +3.9      0          0      37,693  not recorded  not recorded  `full-2 <full_2.rst>`_
+full-3        depth 6              ECO (stopped)   n/a     n/a      n/a       0          0      n/a     not recorded  not recorded  `full-2 <full_2.rst>`_
+full-4        depth 6              sign-off        +2.2    0        -2.8      0          0      37,235  5,981.7       57.7%         `full-4 <full_4.rst>`_
+full-5        depth 6              sign-off pass   +2.8    0        +4.2      0          0      37,898  6,034.3       58.1%         `full-5 <full_5.rst>`_
+============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in
 `queue depth <queue_depth.rst>`_, and the grid study on full-1 in `power grid <power_grid.rst>`_.
