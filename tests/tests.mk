@@ -46,6 +46,45 @@ reset-sim: reset-sim-rtl reset-sim-synth
 
 .PHONY: reset-sim reset-sim-rtl reset-sim-synth reset-sim-final
 
+# return port simulation
+return_seeds := 1 2 3
+return_bench := tests/return/tge_return_tb.sv
+return_support := rtl/tge_pkg.sv rtl/tge_clock_gate.sv
+return_mutant ?= s/rd_valid | reset/rd_valid | ~reset/
+
+$(dv2)/return/rtl.vvp: $(return_bench) $(return_support) rtl/tge_return.sv $(dv2)/cells.v
+	@mkdir -p $(@D)
+	$(iverilog) -o $@ -s tge_return_tb $(return_bench) $(return_support) rtl/tge_return.sv -l $(dv2)/cells.v > $(@D)/rtl_compile.log 2>&1 \
+		|| { cat $(@D)/rtl_compile.log; exit 1; }
+
+return-sim: $(dv2)/return/rtl.vvp
+	@status=0; \
+	for seed in $(return_seeds); do \
+		vvp -n $< +seed=$$seed +label=return > $(dv2)/return/rtl_$$seed.log 2>&1 || status=1; \
+		grep -q '^PASS' $(dv2)/return/rtl_$$seed.log || status=1; \
+		grep -E '^(MISS|PASS|FAIL|.* seed )' $(dv2)/return/rtl_$$seed.log; \
+	done; \
+	exit $$status
+
+# The same testbench must fail on a copy of the module with a bad clock gate enable.
+return-sim-mutant: $(return_bench) $(return_support) rtl/tge_return.sv $(dv2)/cells.v
+	@mkdir -p $(dv2)/return/mutant
+	sed '$(return_mutant)' rtl/tge_return.sv > $(dv2)/return/mutant/tge_return.sv
+	@! cmp -s rtl/tge_return.sv $(dv2)/return/mutant/tge_return.sv || { echo "FAIL return mutant: '$(return_mutant)' changed nothing"; exit 1; }
+	$(iverilog) -o $(dv2)/return/mutant.vvp -s tge_return_tb $(return_bench) $(return_support) $(dv2)/return/mutant/tge_return.sv -l $(dv2)/cells.v \
+		> $(dv2)/return/mutant_compile.log 2>&1 || { cat $(dv2)/return/mutant_compile.log; exit 1; }
+	@log=$(dv2)/return/mutant.log; \
+	vvp -n $(dv2)/return/mutant.vvp +seed=1 +label=mutant > $$log 2>&1; status=$$?; \
+	grep -E '^(MISS|FAIL|PASS|.* seed )' $$log | grep -v '^MISS at'; \
+	misses=$$(sed -n 's/^mutant seed .* \([0-9][0-9]*\) misses$$/\1/p' $$log); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL mutant' $$log && [ "$${misses:-0}" -gt 0 ]; then \
+		echo "PASS return mutant seen: $$misses misses"; \
+	else \
+		echo "FAIL return mutant not seen"; exit 1; \
+	fi
+
+.PHONY: return-sim return-sim-mutant
+
 # scan shift simulation
 scan_netlist ?= build/tge/final/tge.v
 scan_listing ?= build/tge/cts/scan_chains.txt

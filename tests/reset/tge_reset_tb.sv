@@ -430,6 +430,21 @@ module tge_reset_tb;
     end
   endtask
 
+  // reset pulses at the minimum length, after a random delay
+  task automatic core_reset_pulse(input realtime earliest, input realtime latest);
+    #(random_time(earliest, latest));
+    rst_core_n = 1'b0;
+    #(CORE_RESET_CYCLES * CORE_PERIOD);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(input realtime earliest, input realtime latest);
+    #(random_time(earliest, latest));
+    rst_ring_n = 1'b0;
+    #(RING_RESET_CYCLES * RING_PERIOD);
+    rst_ring_n = 1'b1;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -462,33 +477,17 @@ module tge_reset_tb;
 
     // both resets at their minimum lengths
     fork
-      begin
-        #(random_time(1.0, 6.0));
-        rst_core_n = 1'b0;
-        #(CORE_RESET_CYCLES * CORE_PERIOD);
-        rst_core_n = 1'b1;
-      end
-      begin
-        #(random_time(1.0, 6.0));
-        rst_ring_n = 1'b0;
-        #(RING_RESET_CYCLES * RING_PERIOD);
-        rst_ring_n = 1'b1;
-      end
+      core_reset_pulse(1.0, 6.0);
+      ring_reset_pulse(1.0, 6.0);
     join
 
     // traffic after the drain window, with a ring reset alone inside it
     core_cycles(DRAIN_CYCLES + TRAFFIC_CYCLES / 2);
-    #(random_time(0.0, RING_PERIOD));
-    rst_ring_n = 1'b0;
-    #(RING_RESET_CYCLES * RING_PERIOD);
-    rst_ring_n = 1'b1;
+    ring_reset_pulse(0.0, RING_PERIOD);
     core_cycles(TRAFFIC_CYCLES / 2);
 
     // core reset alone in mid-traffic
-    #(random_time(0.0, CORE_PERIOD));
-    rst_core_n = 1'b0;
-    #(CORE_RESET_CYCLES * CORE_PERIOD);
-    rst_core_n = 1'b1;
+    core_reset_pulse(0.0, CORE_PERIOD);
     core_cycles(TAIL_CYCLES);
 
     $display("%s seed %0d: %0d descriptors, %0d requests, %0d returns, %0d tile lines, %0d ring bytes out, %0d misses",
