@@ -19,6 +19,52 @@ exec openroad -no_init -exit -threads 1 -log $build/eco/extract_$mode.log << [jo
     "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules" \
     "write_spef $spef"] \n] >& /dev/null
 
+# port references
+# Sign-off loads one corner at a time, and the SDC helper then picks, for each clock, the register nearest that corner's mean arrival
+# as the ports' reference. With SS and FF loaded together it picks another one, which put port paths up to 5 ps off at FF (run full-5).
+# The picks are read here in a session a corner. Every port is timed against the SS pick, where setup binds, and the minimum delays
+# are shifted by the difference of the early arrivals of the two picks at FF, where hold binds.
+foreach corner {SS FF} {
+    set env(TGE_CORNER) $corner
+    set env(TGE_DATABASE) $input
+    set env(TGE_SPEF) $spef
+    set env(TGE_REFERENCE_FILE) $build/eco/reference_${mode}_$corner.txt
+    if {$corner eq "FF"} {
+        set env(TGE_COMPARE) $build/eco/reference_${mode}_SS.txt
+    }
+    exec openroad -no_init -exit -threads 1 -log $build/eco/reference_${mode}_$corner.log flow/port_reference.tcl >& /dev/null
+    set file [open $env(TGE_REFERENCE_FILE)]
+    set picks($corner) [read $file]
+    close $file
+}
+unset env(TGE_COMPARE)
+dict for {clock pick} $picks(SS) {
+    set reference($clock) [dict get $pick pin]
+    set hold_shift($clock) [expr {[dict get $picks(FF) $clock early] - [dict get $picks(FF) $clock other_early]}]
+    utl::info FLW 55 [format "%s: %s ports timed against %s, minimum delays shifted by %.2f ps for the FF pick %s" $mode $clock \
+        $reference($clock) [expr {$hold_shift($clock) * 1e12}] [dict get $picks(FF) $clock pin]]
+}
+
+# An input's shift adds to its delay, an output's subtracts.
+source /opt/signoff/sdc.tcl
+foreach direction {input output} {
+    rename ::sta::set_${direction}_delay_cmd ::eco_set_${direction}_delay
+    proc ::sta::set_${direction}_delay_cmd {pin edge clock clock_edge reference source network side add delay} [string map [list DIRECTION $direction] {
+        if {$reference eq "NULL"} {
+            return [::eco_set_DIRECTION_delay $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
+        }
+        set name [sta::get_name $clock]
+        set reference [sta::get_port_pin_error pin $::reference($name)]
+        foreach part [expr {$side eq "min_max" ? {max min} : [list $side]}] {
+            set shifted $delay
+            if {$part eq "min"} {
+                set shifted [expr {"DIRECTION" eq "input" ? $delay + $::hold_shift($name) : $delay - $::hold_shift($name)}]
+            }
+            ::eco_set_DIRECTION_delay $pin $edge $clock $clock_edge $reference $source $network $part $add $shifted
+        }
+    }]
+}
+
 source flow/libraries.tcl
 read_db $input
 source flow/settings.tcl
@@ -32,34 +78,53 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# scan_en is held constant in both modes, so its slew is read, and later repaired, with the case analysis lifted.
+# scan_en views
+# scan_en is held constant in both modes, so slew is read, and later repaired, with the case analysis lifted.
+# Hold in shift is read and repaired with scan_en free as well. The library makes the hold check of a scan flop's D pin conditional on SE low,
+# and OpenSTA drops it under the case analysis, while sign-off times it in shift too (run full-4: 73 rd_data endpoints at -2.8 ps).
+# Paths from the scan_en port itself are not timed by sign-off in either mode, so they are cut while it is free.
 set scan_enable [expr {$mode eq "func" ? 0 : 1}]
-unset_case_analysis [get_ports scan_en]
-set slew_misses [sta::max_slew_violation_count]
-set_case_analysis $scan_enable [get_ports scan_en]
-
-# Hold in shift is read and repaired with scan_en free as well.
-# The library makes the hold check of a scan flop's D pin conditional on SE low, and OpenSTA here drops it under the case analysis,
-# while sign-off times it in shift too (run full-4: 73 rd_data endpoints at -2.8 ps in shift at FF that this session did not see).
-# Those D endpoints below 10 ps in shift had at least 223 ps of func setup slack in full-4, so their hold buffers cost func nothing.
-proc hold_view {} {
-    if {$::mode eq "shift"} {
+set_false_path -from [get_ports scan_en]
+proc scan_enable_free {free} {
+    if {$free} {
         unset_case_analysis [get_ports scan_en]
+    } else {
+        set_case_analysis $::scan_enable [get_ports scan_en]
     }
 }
-proc mode_view {} {
-    set_case_analysis $::scan_enable [get_ports scan_en]
+proc hold_view {free} {
+    if {$::mode eq "shift"} {
+        scan_enable_free $free
+    }
 }
 
+# slow pins
+# Every input pin outside the clock network within 10% of the slew limit, on the extracted wires.
+scan_enable_free 1
+set limit [sta::max_slew_check_limit]
+set slew_misses 0
+set slow {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.9 * $limit && [llength [get_property $pin clocks]] == 0} {
+        set net [get_nets -of_objects $pin]
+        dict set slow [get_full_name $net] $net
+        if {$slew > $limit} {
+            incr slew_misses
+        }
+    }
+}
+scan_enable_free 0
+
 # A routed database without misses passes through unchanged.
-# Hold is repaired to 5 ps in func and 10 ps in shift. Sign-off times each corner alone, where the port reference that its helper picks,
-# the register nearest the mean arrival, is another than the one picked here with SS and FF loaded together;
-# in full-4 port paths read 4.2 ps worse at FF in func and 4.8 ps worse in shift. The shift pass adds no func path delay that matters (above).
-set hold_margin [expr {$mode eq "func" ? 5 : 10}]
+# Hold is repaired to 3 ps at both corners. With the sign-off picks, an ECO session on the final database of run full-5 read the same
+# worst hold as sign-off (5.00 ps). What remains is the wiring of the new buffers and of rerouted nets, which moved repaired endpoints
+# by -1.0 to +7.7 ps between the ECO's read and sign-off's in run full-5.
+set hold_margin 3
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-hold_view
+hold_view 1
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-mode_view
+hold_view 0
 if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0} {
     utl::info FLW 50 "$mode: no misses after routing, nothing to change"
     write_db $output
@@ -80,22 +145,13 @@ global_route -start_incremental
 
 # slew on signal nets
 # The resizer has no parasitics for a routed net and would judge it without its wires.
-# Instead, every net with an input pin within 10% of the slew limit on the extracted wires is rebuilt as a two-level tree:
-# its loads are cut by halves, along the longer side of their box, into groups of at most 24 pins, and each group gets a new buffer at its centre.
+# Instead, every net with a slow pin is rebuilt as a two-level tree: its loads are cut by halves, along the longer side of their box,
+# into groups of at most 24 pins, and each group gets a new buffer at its centre.
 # All input pins outside the clock network are read, scan enable included (run full-4: a 119-pin net from a placement buffer read 205 ps
 # on global-route parasitics and 345 ps routed). Moving only the slow pins to one buffer left the rest of such a net long: in trial
 # eco-1 on the full-4 database the rerouted remainders of three scan-enable nets read up to 355 ps.
 # Buffers and nets get prefixes of their own: with one name for both, a parasitics reader takes a node such as NAME:12 for a pin.
-# scan_en is held constant in both modes, so its pins are read with the case analysis lifted.
-unset_case_analysis [get_ports scan_en]
 set dbu [$block getDbUnitsPerMicron]
-set threshold [expr {0.9 * [sta::max_slew_check_limit]}]
-set slow {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
-    if {[get_property $pin slew_max] > $threshold && [llength [get_property $pin clocks]] == 0} {
-        dict set slow [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
-    }
-}
 proc pin_location {pin} {
     return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
 }
@@ -111,9 +167,9 @@ proc load_groups {loads} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
 }
-set split 0
 set buffers 0
 set split_nets {}
+scan_enable_free 1
 dict for {name net} $slow {
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -128,16 +184,15 @@ dict for {name net} $slow {
             -buffer_name slew_buffer_${mode}_ -net_name slew_net_${mode}_
         incr buffers
     }
-    incr split
 }
-utl::info FLW 53 "$split nets rebuilt for slew with $buffers buffers"
-set_case_analysis $scan_enable [get_ports scan_en]
+utl::info FLW 53 "[llength $split_nets] nets rebuilt for slew with $buffers buffers"
+scan_enable_free 0
 
 # setup and hold at SS and FF together
 repair_timing -setup -repair_tns 100
-hold_view
+hold_view 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-mode_view
+hold_view 0
 
 # only new and resized cells move
 set locked {}
@@ -206,49 +261,66 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-# The router can stop on a pin that it finds without an access point (DRT-1231), on a net that was not touched.
-# The wires of the nets on that cell and on the cells within 2 um of it are then removed, and the routing is run again.
-# The router's messages go to a file of their own, where the pin can be read once it stops.
-set log $build/eco/route_$mode.log
-file delete $log
-for {set attempt 1} {1} {incr attempt} {
-    utl::redirectFileAppendBegin $log
-    set failed [catch {detailed_route -output_drc $build/eco/drc_$mode.rpt -droute_end_iter 64 -verbose 1} message]
-    utl::redirectFileEnd
-    if {!$failed} {
-        break
+# kept wire ends on pins
+# The router cuts wires at GCell lines, and a kept wire can end on such a line inside a pin of its own net, beyond the pin's last access point.
+# A later iteration's worker with its edge on that line then finds the pin from the wire end but no access point in its box,
+# and stops (DRT-1231, run full-4). These nets are routed again.
+set grid [$block getGCellGrid]
+set lines_x [dict create]
+set lines_y [dict create]
+foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+}
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set pin_ends {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
     }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$attempt > 3 || [llength $pins] == 0} {
-        error $message
-    }
-    set pin [lindex $pins end]
-    set stuck [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$stuck eq "NULL"} {
-        error $message
-    }
-    set box [$stuck getBBox]
-    set margin [expr {2 * $dbu}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin
-            || [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+    set ends {}
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set point [$path_shape cget -point]
+            set x [$point getX]
+            set y [$point getY]
+            if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} {
+                continue
+            }
+            set via [[$path_shape cget -shape] getTechVia]
+            if {$via ne "NULL"} {
+                lappend ends [list $x $y [$via getBottomLayer]] [list $x $y [$via getTopLayer]]
+            } else {
+                lappend ends [list $x $y [$path_shape cget -layer]]
             }
         }
     }
-    utl::warn FLW 54 "detailed routing stopped at $pin; $cleared nets near it lose their wires, attempt [expr {$attempt + 1}]"
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            foreach end $ends {
+                lassign $end x y end_layer
+                if {$end_layer eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                    dict set pin_ends [$net getName] $net
+                }
+            }
+        }
+    }
 }
+foreach net [dict values $pin_ends] {
+    odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 56 "[dict size $pin_ends] nets with a wire end on their own pin at a GCell line rerouted"
+
+# detailed route
+# A stop is not retried in the same session. The router carries on from its own state there, so in run full-4 a retry kept the same
+# 124 violations although the wires near the stuck pin had been removed.
+detailed_route -output_drc $build/eco/drc_$mode.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/eco/antenna_$mode.rpt
 
 write_db $output

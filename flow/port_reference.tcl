@@ -1,0 +1,56 @@
+set mode $::env(TGE_MODE)
+set corner $::env(TGE_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# one corner, as sign-off loads it
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $::env(TGE_DATABASE)
+read_spef $::env(TGE_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# early arrival of the rising clock at a register's clock pin
+proc early_arrival {clock label} {
+    set vertex [lindex [[sta::get_port_pin_error pin $label] vertices] 0]
+    dict for {key time} [::clock_arrival::edges $vertex rise min] {
+        lassign $key name - edge
+        if {$name eq $clock && $edge eq "rise"} {
+            return $time
+        }
+    }
+    error "no rising $clock arrival at $label"
+}
+
+# the reference register that the SDC helper picked for each clock, and its early arrival
+# With TGE_COMPARE, the early arrival at the register picked at another corner is written too.
+set compare {}
+if {[info exists ::env(TGE_COMPARE)]} {
+    set file [open $::env(TGE_COMPARE)]
+    set compare [read $file]
+    close $file
+}
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set picks {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set label [string range $key [expr {[string length $clock] + 1}] end]
+    set pick [list pin $label early [early_arrival $clock $label]]
+    if {[dict exists $compare $clock]} {
+        lappend pick other_early [early_arrival $clock [dict get $compare $clock pin]]
+    }
+    dict set picks $clock $pick
+}
+if {[dict size $picks] == 0} {
+    error "the SDC picked no reference register at $corner"
+}
+set file [open $::env(TGE_REFERENCE_FILE) w]
+puts $file $picks
+close $file
