@@ -32,7 +32,7 @@ ci:
 
 # whole sign-off: every stage to GDS, the sign-off command, then the hand-off views and the project's own checks
 # A miss in one of them does not stop the others. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-own_checks := views clock-tree cell-mix clock-slew offsets shift-exception scan-sim reset-sim reset-sim-final
+own_checks := views check-views clock-tree cell-mix hold-buffers clock-slew offsets shift-exception scan-sim reset-sim reset-sim-final return-sim return-sim-mutant
 SIGNOFF_FLAGS ?=
 
 signoff: finish

@@ -46,22 +46,39 @@ $(tge)/final/tge.gds: $(tge)/final/tge.odb
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 
 # hand-off views
-# Each Liberty view is written in a session of its own with one corner loaded.
+# Each Liberty view is written in a session of its own with one corner loaded. The sessions keep their logs, the
+# constraints that each model was written from and the port slack of the database in views_check for check-views.
 $(tge)/views/tge.lef: $(tge)/stamps/views.sha
-	@mkdir -p $(@D)
+	@rm -rf $(@D) $(tge)/views_check
+	@mkdir -p $(@D) $(tge)/views_check
 	for mode in func shift; do \
-		TGE_MODE=$$mode $(openroad) -log $(@D)/$$mode.log flow/views.tcl > /dev/null || exit 1; \
+		TGE_BUILD=$(tge) TGE_MODE=$$mode $(openroad) -log $(tge)/views_check/$$mode.log flow/views.tcl > /dev/null || { rm -f $@; exit 1; }; \
 		for corner in $(corners); do \
-			TGE_MODE=$$mode TGE_CORNER=$$corner $(openroad) -log $(@D)/$${mode}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+			TGE_BUILD=$(tge) TGE_MODE=$$mode TGE_CORNER=$$corner $(openroad) -log $(tge)/views_check/$${mode}_$$corner.log flow/views.tcl > /dev/null \
+				|| { rm -f $@; exit 1; }; \
 		done; \
 	done
 	cp $(tge)/final/tge.spef $(tge)/final/tge.gds $(@D)/
+	@{ echo "hand-off views of tge from the final database, written by make views"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  echo "tree $$(if [ -z "$$(git status --porcelain)" ]; then echo clean; else echo modified; fi)"; \
+	  echo "run $(or $(RUN_NAME),unnamed)"; \
+	  echo "database $$(sha256sum < $(tge)/final/tge.odb | cut -d ' ' -f 1)"; \
+	  for file in tge.gds tge.lef tge.v tge.spef tge_func.sdc tge_shift.sdc $(foreach mode,func shift,$(foreach corner,$(corners),tge_$(mode)_$(corner).lib)); do \
+		echo "$$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d ' ' -f 1)"; \
+	  done; } > $(@D)/MANIFEST.txt
 
 cts: $(tge)/cts/tge.odb
 route: $(tge)/route/tge.odb
 eco: $(tge)/eco/tge.odb
 finish: $(tge)/final/tge.gds
 views: finish $(tge)/views/tge.lef
+
+# the views against the netlist, the floorplan's pin lists, the layout and the timer
+check-views: views
+	@$(or $(PYTHON_EXE),python3) scripts/check_views.py --build $(tge) --corners "$(corners)"
+
+.PHONY: check-views
 
 # own checks on the final layout, one session a corner
 # Each prints its PASS and FAIL lines and exits non-zero on a miss.
@@ -72,10 +89,26 @@ clock-tree: finish
 	done; exit $$status
 
 cell-mix: finish
-	@status=0; for corner in SS FF; do \
-		TGE_CORNER=$$corner $(openroad) -log $(tge)/final/cell_mix_$$corner.log scripts/cell_mix.tcl > /dev/null || status=1; \
-		grep -E '^(PASS|FAIL|utilization)' $(tge)/final/cell_mix_$$corner.log; \
-	done; exit $$status
+	@status=0; TGE_BUILD=$(tge) $(openroad) -log $(tge)/final/cell_mix.log scripts/cell_mix.tcl > /dev/null || status=1; \
+	grep -E '^(PASS|FAIL|utilization)' $(tge)/final/cell_mix.log || status=1; exit $$status
+
+# hold-buffer area by mode and corner, as a table in hold_buffers.rst
+hold_buffer_rule := ======  =====  ============  ==========  =======  ======  =================  ============  ======
+
+hold-buffers: finish
+	@rm -f $(tge)/final/hold_buffers_*.txt; status=0; \
+	for corner in SS FF; do for mode in func shift; do \
+		TGE_BUILD=$(tge) TGE_MODE=$$mode TGE_CORNER=$$corner $(openroad) -log $(tge)/final/hold_buffers_$${mode}_$$corner.log scripts/hold_buffers.tcl > /dev/null || status=1; \
+		grep -E '^(PASS|FAIL)' $(tge)/final/hold_buffers_$${mode}_$$corner.log || { echo "FAIL $$mode $$corner: no result"; status=1; }; \
+	done; done; \
+	{ echo "$(hold_buffer_rule)"; \
+	  echo "corner  mode   hold buffers  area (um2)  share    needed  needed area (um2)  needed share  result"; \
+	  echo "$(hold_buffer_rule)"; \
+	  cat $(foreach corner,SS FF,$(foreach mode,func shift,$(tge)/final/hold_buffers_$(mode)_$(corner).txt)) || status=1; \
+	  echo "$(hold_buffer_rule)"; } > $(tge)/final/hold_buffers.rst; \
+	cat $(tge)/final/hold_buffers.rst; exit $$status
+
+.PHONY: hold-buffers
 
 clock-slew: finish
 	@status=0; for mode in func shift; do for corner in $(corners); do \
@@ -83,23 +116,34 @@ clock-slew: finish
 		grep -E '^(PASS|FAIL|none)' $(tge)/final/clock_slew_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-offsets: finish
-	for corner in $(corners); do \
-		TGE_CORNER=$$corner $(openroad) -log $(tge)/final/offset_$$corner.log scripts/offset_table.tcl > /dev/null || exit 1; \
+# The offset table is regenerated in the build and must match the committed one. Only make offsets-update replaces the committed table.
+$(tge)/final/offsets.txt: $(tge)/final/tge.odb scripts/offset_table.tcl
+	@for corner in $(corners); do \
+		rm -f $(@D)/offset_$$corner.txt; \
+		TGE_BUILD=$(tge) TGE_CORNER=$$corner $(openroad) -log $(@D)/offset_$$corner.log scripts/offset_table.tcl > /dev/null \
+			|| { tail -5 $(@D)/offset_$$corner.log; echo "FAIL offsets: no figures at $$corner"; exit 1; }; \
 	done
-	{ echo "Scheduled clock offsets of the final database, generated by 'make offsets' (scripts/offset_table.tcl). Do not edit."; \
+	@{ echo "Scheduled clock offsets of the final database, written by 'make offsets-update' (scripts/offset_table.tcl) and checked against it by 'make offsets'. Do not edit."; \
 	  echo; \
 	  echo "| sink group | corner | offset (ps) | path served | slack with the offset (ps) | slack without it (ps) |"; \
 	  echo "|---|---|---|---|---|---|"; \
-	  cat $(foreach corner,$(corners),$(tge)/final/offset_$(corner).txt); } > $(offset_table)
+	  cat $(foreach corner,$(corners),$(@D)/offset_$(corner).txt); } > $@.new
+	@mv $@.new $@
+
+offsets: $(tge)/final/offsets.txt
+	@tclsh scripts/offset_table.tcl $< $(offset_table)
+
+offsets-update: $(tge)/final/offsets.txt
+	cp $< $(offset_table)
+
+.PHONY: offsets-update
 
 .PHONY: cts route eco finish views clock-tree cell-mix clock-slew offsets
 
-# picture of the routed layout, metal 3 to 7
-python_klayout := $(or $(PYTHON_EXE),python3)
-
+# floorplan picture of the final database: register files, cells by unit, pin bands
 layout-picture: finish
-	$(python_klayout) scripts/layout_picture.py $(tge)/final/tge.gds $(tge)/final/tge.png
+	$(openroad) -python scripts/layout_picture.py $(tge)/final/tge.odb $(tge)/final/layout.png > $(tge)/final/layout.log 2>&1 || { tail -5 $(tge)/final/layout.log; exit 1; }
+	@grep -F 'layout.png:' $(tge)/final/layout.log
 
 .PHONY: layout-picture
 

@@ -27,6 +27,7 @@ step functional signoff run signoff/tge.toml --only lock,design,bench,coverage,m
 step placement make place
 step placed-checks make check-placed
 step reset-simulation make reset-sim
+step return-simulation make return-sim return-sim-mutant
 step early signoff run signoff/tge.toml --early build/tge/place/tge.odb -j "$cores" --out build/signoff/early
 step floorplan make check-floorplan
 step shift-exception make shift-exception-placed
