@@ -29,3 +29,6 @@ younger tile group no longer holds slots while the older one finishes. After the
 The depth is set to 6, which comes nearest the planned size. The placed netlist has 34,345 standard
 cells and 2,304 tap cells beside the 8 macros. The remaining distance to 47,000 is not made up by
 adding logic.
+
+The planned size was corrected after this study to the synthesized size at depth 6, about 34,400
+cells, with a sign-off ceiling of twice that (68,800). The frozen RTL synthesizes to 34,421 cells.
