@@ -26,12 +26,14 @@ full-3        depth 6              ECO (stopped)   n/a     n/a      n/a       0 
 full-4        depth 6              sign-off        +2.2    0        -2.8      0          0      37,235  5,981.7       57.7%         `full-4 <full_4.rst>`_
 full-5        depth 6              sign-off pass   +2.8    0        +4.2      0          0      37,898  6,034.3       58.1%         `full-5 <full_5.rst>`_
 eco-3         depth 6              sign-off pass   +1.9    0        +1.0      0          0      37,428  6,000.1       57.8%         `eco-3 <eco_3.rst>`_
+full-6        depth 6              sign-off pass   +1.9    0        +1.0      0          0      37,428  6,000.1       57.8%         `full-6 <full_6.rst>`_
 ============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in
 `queue depth <queue_depth.rst>`_, and the grid study on full-1 in `power grid <power_grid.rst>`_.
 The ECO trials on the full-4 database are in `ECO trials <eco_trials.rst>`_, and the cause of
 the router stop of full-4 in `DRT-1231 <drt_1231.rst>`_. Trial eco-3 ran the ECO and every later
-stage on the routed database of full-5.
+stage on the routed database of full-5. Run full-6 is the release 1.0 build, and reproduced eco-3's
+final database byte for byte.
 Runs full-2 onward are sign-off figures after both ECO passes (setup at SS, hold the worst of both
 modes at FF). full-2 failed equivalence, see its record.

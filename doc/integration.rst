@@ -1,0 +1,385 @@
+================================
+Grapefruit-TGE Integration Notes
+================================
+
+Grapefruit-TGE is the strided and 2D tile gather engine of one HBM pseudo-channel, and the base die
+carries 64 copies of it. Each copy is the hardened ASAP7 level ``tge``, one flat block with eight
+``fakeregfile_128x64`` register files, and its main clock ``clk_core`` runs at 888.8 ps. Its four
+wide interfaces face the channel switch on the north edge. The register ring, the clocks, the
+resets and scan are on the west edge. The function behind the ports is given in Grapefruit-TGE
+Specification and the transfers in Grapefruit-TGE Interface. The block is signed off on the database
+of run full-6 (release 1.0), and every measured figure stands in a table or sentence that names its
+run.
+
+Outline and pins
+================
+
+Outline
+-------
+
+The outline is 172.80 x 86.40 um with its long side to the north, and the core is inset by 1.08 um
+on every side (170.64 x 84.24 um). The block's own signals are routed on M1 to M7, and M8 and M9
+carry only its power grid. The abstract obstructs every layer from M1 to M9 over almost the whole
+outline, so no die wiring can cross the block. The eight register files stand in one row under the
+``rd_*`` and ``tile_*`` pins, as described in Grapefruit-TGE Specification, section Placement.
+
+North edge
+----------
+
+The channel switch to the north is reused from the previous base die, so the wide ports are placed
+in its pin order from west to east, with bus bits ascending. The pins are on M5, each 0.024 um wide
+and 0.4 um deep at the edge, and each pin centre is on an M5 track (0.048 um). The pins are spread
+evenly from 2.16 um inside the west corner to 2.16 um inside the east corner, a nominal spacing of
+0.237 um, so neighbouring pins are 0.240 um (5 tracks) or 0.192 um (4 tracks) apart. The
+coordinates below are pin centres in the LEF view of run full-6, measured from the west edge.
+
+===============  =====  =====================================================  =======  =======
+Interface        Pins   Order, west to east                                    First x  Last x
+===============  =====  =====================================================  =======  =======
+descriptors in   130    ``desc_valid``, ``desc_ready``, ``desc_data[0:127]``   2.172    32.748
+requests out     50     ``req_valid``, ``req_ready``, ``req_data[0:47]``       32.988   44.604
+read data in     265    ``rd_valid``, ``rd_tag[0:7]``, ``rd_data[0:255]``      44.844   107.388
+tiles out        267    ``tile_valid``, ``tile_ready``, ``tile_data[0:255]``,  107.628  170.652
+                        ``tile_last``, ``tile_user[0:7]``
+total            712
+===============  =====  =====================================================  =======  =======
+
+West edge
+---------
+
+The ring, clock, reset and scan pins are on M4, each 0.4 um deep at the edge and 0.024 um wide, at
+a pitch of 0.96 um (20 tracks). They are listed from north to south, bus bits ascending to the
+south, and the column of 41 pins is centred on the edge. The y values are pin centres in the LEF
+view of run full-6.
+
+==========================================  ==================
+Pins, north to south                        y (um)
+==========================================  ==================
+``ring_in_valid``, ``ring_in_data[0:7]``    62.412 to 54.732
+``ring_out_valid``, ``ring_out_data[0:7]``  53.772 to 46.092
+``clk_ring``                                45.132
+``clk_core``                                44.172
+``scan_clk``                                43.212
+``rst_core_n``                              42.252
+``rst_ring_n``                              41.292
+``scan_mode``                               40.332
+``scan_en``                                 39.372
+``scan_in[0:7]``                            38.412 to 31.692
+``scan_out[0:7]``                           30.732 to 24.012
+==========================================  ==================
+
+Supplies
+========
+
+The block has one supply pair, VDD and VSS, with its pins on M9. Its grid ends in a mesh of 1.6 um
+straps on M8 (east to west) and M9 (north to south), at a pitch of 5.4 um per rail. M7 straps
+(0.544 um at 5.4 um) join the M6 straps to M8, and each register file has its own M5 grid. The
+layer table is given in Grapefruit-TGE Specification, section Routing and power, and the pin
+straps below are those of the LEF view of run full-6.
+
+=====  ====================  =================================  ==================
+Rail   M9 pin straps         Centres (um)                       Extent in y (um)
+=====  ====================  =================================  ==================
+VDD    31, 1.6 um wide       x = 5.78 + 5.4 k, k = 0 to 30      1.071 to 85.329
+VSS    32, 1.6 um wide       x = 3.08 + 5.4 k, k = 0 to 31      1.071 to 85.329
+=====  ====================  =================================  ==================
+
+The static IR drop figure assumes that each rail is fed at the die's bumps, one bump per rail every
+40 um in each direction. Each bump is taken as one 1.6 um box on the nearest M9 strap of its rail, at
+the positions below (the power sources of signoff/tge.toml), and each register file is taken to
+draw 2 mW.
+
+=====  ====================================  ============
+Rail   x (um)                                y (um)
+=====  ====================================  ============
+VDD    21.98, 59.78, 97.58, 140.78           23.2, 63.2
+VSS    40.88, 78.68, 121.88, 159.68          23.2, 63.2
+=====  ====================================  ============
+
+The die must feed both rails at these sixteen points, or more densely, through V9 onto the M9
+straps. The limit of 3% per rail covers only the path from these points to the cells, so the drop
+in the die's grid and bumps above them belongs to the die's own budget.
+
+Clocks
+======
+
+=============  ==========  ======  ====================================================
+Clock          Period      Mode    Use
+=============  ==========  ======  ====================================================
+``clk_core``   888.8 ps    func    datapath, register files, configuration registers
+``clk_ring``   10 ns       func    ring node and mirrors, asynchronous to ``clk_core``
+``scan_clk``   10 ns       shift   scan shift, at both clock roots
+=============  ==========  ======  ====================================================
+
+Each domain's root has a clock mux (``u_core_clock_mux``, ``u_ring_clock_mux``) placed at its clock
+pin, which selects ``scan_clk`` when ``scan_mode`` is 1. The muxes are not glitch-free, so
+``scan_mode`` must be static within a mode. A BUFx16f_ASAP7_75t_SL (``core_clock_root``) drives the
+``clk_core`` tree from its mux. Every clock gate takes ``scan_en`` as its test enable, and the write
+clocks of the register files are advanced by a scheduled offset of at most 100 ps.
+
+The port budgets are counted from the mean clock arrival at the block's port registers. The die's
+tree must therefore deliver ``clk_core`` to the channel switch's registers at the block's
+``clk_core`` pin arrival plus the mean latency of the port registers (section Measured figures).
+The ``clk_core`` insertion delay is held to 350 ps, and the port registers to within 30 ps of their
+mean. The other ports are counted in the same way against the clocks named in section Timing model.
+The Liberty views carry the tree of each clock as minimum and maximum clock-tree path arcs, so a die
+analysis with the views needs no separate latency.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low. Each enters a two-flop
+synchronizer of its own domain and is applied synchronously. The clocks must run while a pin is
+low. The synchronizers have no reset, so at power-up each synchronized reset is unknown until its
+pin has been low for two edges. A pin held low for its minimum length resets its domain completely
+from any state.
+
+==============  ========================  ====================================================
+Pin             Minimum low               Synchronized reset
+==============  ========================  ====================================================
+``rst_core_n``  64 ``clk_core`` cycles    asserts after the 2nd ``clk_core`` edge after the pin
+                                          falls and releases after the 2nd edge after it rises
+``rst_ring_n``  8 ``clk_ring`` cycles     asserts after the 2nd ``clk_ring`` edge after the pin
+                                          falls and releases after the 2nd edge after it rises
+==============  ========================  ====================================================
+
+Each edge count can be one more when the pin changes close to an edge. The minimum lengths are
+derived in Grapefruit-TGE Specification, section Minimum reset lengths.
+
+A drain window follows every core reset. Let edge D be the last ``clk_core`` edge at which the
+synchronized reset is asserted. Returns sampled at edges D+1 to D+1024 are dropped and counted in
+``DROPPED_RETURNS``, and no request is granted before edge D+1025. Descriptors are accepted during
+the window. Tags stay unique only if the channel controller keeps its maximum return latency of
+1024 ``clk_core`` cycles across the reset.
+
+The edges in the table below are counted from the change of the reset pin.
+
+==============================================  =====  =================================================
+Port                                            Reset  Behaviour
+==============================================  =====  =================================================
+``desc_ready``                                  core   0 from the 2nd edge after the pin falls, 1 after
+                                                       the 2nd edge after it rises
+``req_valid``                                   core   0 from the 2nd edge, and until after edge D+1025
+``tile_valid``                                  core   0 from the 2nd edge
+``desc_valid``, ``req_ready``, ``tile_ready``   core   no transfer completes from the 3rd edge
+``req_data``                                    core   not defined
+``rd_valid``, ``rd_tag``, ``rd_data``           core   ignored and not counted from the 3rd edge
+``tile_last``, ``tile_user``                    core   0 from the 2nd cycle of reset
+``tile_data``                                   core   0 from the 3rd cycle of reset
+``ring_out_valid``                              ring   0 from the 2nd ``clk_ring`` edge
+``ring_out_data``                               ring   not defined
+==============================================  =====  =================================================
+
+A core reset leaves the ring domain running. ``STATUS[0]`` then reads 0 and write frames are
+refused (status 0x82). A ring reset leaves every core port unaffected. The full port timing around
+each reset is given in Grapefruit-TGE Interface, section Resets at the ports.
+
+Ring connection
+===============
+
+``ring_in_*`` comes from the previous node of the die's register ring and ``ring_out_*`` goes to
+the next, both in ``clk_ring``. The node has one register stage, so a byte passes it in one
+``clk_ring`` cycle, and idle cycles (``ring_in_valid`` at 0) pass as idle cycles. A frame is seven
+consecutive valid bytes followed by at least one idle cycle.
+
+=======  ========  ==========================================================
+Byte     Name      Content
+=======  ========  ==========================================================
+0        header    operation in bits 7:6 (01 read, 10 write), hop count in
+                   bits 5:0
+1        address   register address
+2        status    0x00 when sent, answer flags when taken
+3 to 6   data      data bits 7:0 to 31:24
+=======  ========  ==========================================================
+
+Frames are addressed by hop count. A read or write frame with a nonzero hop count is forwarded with
+the count decreased by one. A node takes a frame that arrives with hop count 0 and status bit 7 at
+0, answers in the status byte with bit 7 set, and every later node forwards the answered frame
+unchanged. A frame sent with hop count n is therefore taken by the node n places downstream of the
+master, where the first node is place 0.
+
+After ``rst_ring_n`` rises the node forwards nothing and takes nothing until it has sampled an idle
+cycle at the 3rd ``clk_ring`` edge or later. The first frame that can be taken has its header
+sampled at the 4th edge, after such an idle, and a run that starts before that idle is discarded
+whole. The register map, the status codes and the spacing rules for the ring master are given in
+Grapefruit-TGE Interface, section Ring.
+
+Scan
+====
+
+=======  =============  ===========  =======================================
+Mode     ``scan_mode``  ``scan_en``  Clocks
+=======  =============  ===========  =======================================
+func     0              0            ``clk_core`` and ``clk_ring``
+shift    1              1            ``scan_clk`` (10 ns) at both roots
+=======  =============  ===========  =======================================
+
+Scan is full. Every flop except the register file contents is an SDFH scan flop, and chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths below are those of run full-6.
+
+=======  ===============  ===============  ===============================================
+Chain    Func domain      Flops            Contents
+=======  ===============  ===============  ===============================================
+0        ``clk_ring``     136              every ring-domain flop
+1        ``clk_core``     1,173            southernmost of seven core bands of equal count
+2        ``clk_core``     1,174            core band 2
+3        ``clk_core``     1,174            core band 3
+4        ``clk_core``     1,173            core band 4
+5        ``clk_core``     1,177            core band 5
+6        ``clk_core``     1,174            core band 6
+7        ``clk_core``     1,174            northernmost core band
+total                     8,355
+=======  ===============  ===============  ===============================================
+
+The SDFH flops have only an inverting output, so the data inverts at every stage, and a chain of
+odd length returns its input inverted. Each chain ends on a flop that resets, so every
+``scan_out`` bit is known after a reset. In shift the register file clocks toggle with
+``scan_clk`` and their enables follow scan data, so the buffer contents are lost and a core reset
+is needed after scan. The flow writes the order of every chain to build/tge/cts/scan_chains.txt, and
+``make scan-sim`` shifts through every chain of the final netlist.
+
+Timing model
+============
+
+The block is timed in two modes at three corners, with 5% OCV on cells and wires, 27 ps of setup
+uncertainty and 8 ps of hold uncertainty on every clock. Every port is specified with a
+BUFx4_ASAP7_75t_R driver and a 10 fF load.
+
+=======  ========================  ==============================  ===================================
+Mode     Constraints               Clocks                          Case analysis
+=======  ========================  ==============================  ===================================
+func     constraints/func.sdc      ``clk_core``, ``clk_ring``      ``scan_mode`` 0, ``scan_en`` 0
+shift    constraints/shift.sdc     ``scan_clk``                    ``scan_mode`` 1, ``scan_en`` 1
+=======  ========================  ==============================  ===================================
+
+=======  ========  ============  ====================
+Corner   Voltage   Temperature   Checked at sign-off
+=======  ========  ============  ====================
+SS       0.63 V    100 C         setup and hold
+TT       0.70 V    25 C          setup and hold
+FF       0.77 V    0 C           setup and hold
+=======  ========  ============  ====================
+
+The register files have a typical view only (0.7 V), which is used at every corner with a 10%
+derate in place of the 5%. Every figure that rests on it is an estimate. These are the macro paths
+inside the block (the column read into the ``tile_data`` port register and the write stage into the
+register files) and the scheduled advance of the write clocks. The Liberty views of the block carry
+the same estimate at every corner.
+
+A budget below is the largest external delay that the die may take on a port, counted from the
+mean clock arrival at the port registers. The smallest external delay is 0 on every port, so the die
+must not change an input before that arrival. The block keeps the rest of the period, less the
+setup uncertainty, as derived in Grapefruit-TGE Specification, section Port budgets.
+
+==============================================  ======  ========  ==========================================
+Ports                                           Dir     Budget    Reference
+==============================================  ======  ========  ==========================================
+``desc_*``                                      in/out  400 ps    ``clk_core``
+``req_*``                                       in/out  355 ps    ``clk_core``
+``rd_*``                                        in      445 ps    ``clk_core``
+``tile_*``                                      in/out  400 ps    ``clk_core``
+``ring_*``, ``scan_in[0]``, ``scan_out[0]``     in/out  5 ns      ``clk_ring``
+``scan_clk``, ``scan_mode``, ``scan_en``        in      444.4 ps  ``clk_core``
+``scan_in[1:7]``, ``scan_out[1:7]``             in/out  444.4 ps  ``clk_core``
+``rst_core_n``, ``rst_ring_n``                  in      888.8 ps  maximum delay in both modes, no hold check
+every other port, in shift                      in/out  5 ns      ``scan_clk``
+==============================================  ======  ========  ==========================================
+
+Views
+=====
+
+``make views`` writes the hand-off views of the final database into build/tge/views. It runs after
+``make finish`` and again whenever the final database, flow/views.tcl or either constraints file
+changes, and ``make signoff`` runs it among its own checks. ``make check-views`` checks the written
+views. Each Liberty view is written in a session of its own with one corner loaded, from the mode's
+constraints without the driving cell and the output load. The model would otherwise count the
+driving cell into every arc, and it adds the output load to its clock-to-output tables a second
+time. The shift model leaves ``scan_en`` free with the paths from it cut, because with the test
+enable of the clock gates held at 1 OpenSTA passes no clock edge through them and the scan ports
+would get no arcs.
+
+``make check-views`` checks that every port of the netlist is a LEF pin on the edge, layer and
+position in the order that flow/floorplan.tcl places it, that the LEF pins equal the layout's, and
+that every port has its arcs in each Liberty view. It compares the slack implied by each arc and
+port budget with the timer's slack on the same database, to 5 ps.
+
+===================================  ===============================================================
+File                                 Content
+===================================  ===============================================================
+``tge.gds``                          layout, with an empty cell for ``fakeregfile_128x64``
+``tge.lef``                          abstract with the pins, the supply straps and the obstructions
+``tge_<mode>_<corner>.lib``          Liberty model for func and shift, each at SS, TT and FF
+``tge.v``                            netlist, without tap, filler and decap cells
+``tge.spef``                         parasitics of the final database, one extraction
+``tge_func.sdc``, ``tge_shift.sdc``  constraints of each mode, written from the final database
+``MANIFEST.txt``                     commit, run, database checksum, and the size and checksum of
+                                     every view
+===================================  ===============================================================
+
+The area attribute of the Liberty views is not the outline area, which is taken from the LEF.
+
+The Liberty views carry no on-chip variation. Against the derated timer they are optimistic by up
+to 57 ps on input setup, 35 ps on input hold and 19 ps on outputs (run full-6), so the die must
+apply its own derates to the arcs or keep that margin. Outputs have only the latest clock-to-output,
+so a hold check at the receiving registers on the die is optimistic. The reset pins become setup
+arcs against the clock of their synchronizer, without hold or removal arcs.
+
+Measured figures
+================
+
+The figures below are from run full-6, the release build. The sign-off figures are from its whole
+``signoff run``, and the clock and hold-buffer figures are from the project's checks on its final
+database.
+
+=============================================  ==================================================  ======================
+Figure                                         Run full-6                                          Source
+=============================================  ==================================================  ======================
+sign-off                                       SIGNOFF PASS, 28 checks passed                      ``signoff run``
+setup WNS, func                                +1.9 ps SS, +150.7 ps TT, +218.2 ps FF              ``signoff run``
+hold WNS, func                                 +17.4 ps SS, +8.7 ps TT, +3.3 ps FF                 ``signoff run``
+setup WNS, shift                               +463.4 ps SS, +575.1 ps TT, +635.0 ps FF            ``signoff run``
+hold WNS, shift                                +17.4 ps SS, +8.7 ps TT, +1.0 ps FF                 ``signoff run``
+worst slew (limit 320 ps)                      277.5 ps at FF                                      ``signoff run``
+static IR drop (limit 3% per rail)             2.41% (16.9 mV) on VSS, 2.28% on VDD                ``signoff run``
+power on the workload                          74.9 mW, of which 59.9 mW in the register files     ``signoff run``
+``clk_core`` insertion delay (limit 350 ps)    337.8 ps SS, 258.1 ps TT, 214.6 ps FF               ``make clock-tree``
+port registers from their mean (limit 30 ps)   27.4 ps SS, 21.5 ps TT, 18.2 ps FF                  ``make clock-tree``
+skew outside scheduled offsets (limit 80 ps)   59.5 ps SS, 45.9 ps TT, 40.9 ps FF                  ``make clock-tree``
+write clock advance (limit 100 ps)             82.2 ps SS, 68.5 ps TT, 61.3 ps FF                  ``make clock-tree``
+cells                                          34,421 synthesized, 37,428 placed without fill      ``signoff run``
+standard-cell area                             6,000.1 um2, 57.8% of the core with taps, macros    ``signoff run``
+=============================================  ==================================================  ======================
+
+The clock arrival that sign-off measures at the registers, which the port budgets count from, is
+308.6 ps (SS), 234.8 ps (TT) and 194.3 ps (FF) for ``clk_core``, 158.5, 116.7 and 93.6 ps for
+``clk_ring``, and 331.4, 250.1 and 205.1 ps for ``scan_clk`` (run full-6).
+
+Hold buffers of the final database, by mode and corner (``make hold-buffers``). A buffer is counted
+as needed where the hold slack through it is smaller than its own delay, an estimate that leaves
+out the change of its neighbours' loads.
+
+======  =====  ============  ==========  =======  ======  =================  ============
+Corner  Mode   Hold buffers  Area (um2)  Share    Needed  Needed area (um2)  Needed share
+======  =====  ============  ==========  =======  ======  =================  ============
+SS      func   1,770         129.0       2.15%    10      0.7                0.01%
+SS      shift  1,770         129.0       2.15%    11      0.8                0.01%
+FF      func   1,770         129.0       2.15%    723     52.7               0.88%
+FF      shift  1,770         129.0       2.15%    1,098   80.0               1.33%
+======  =====  ============  ==========  =======  ======  =================  ============
+
+Limitations and open items
+==========================
+
+* The register file has no layout, so the GDS holds an empty ``fakeregfile_128x64`` cell that the
+  die stream must fill.
+* Macro paths and the write clock advance rest on the register file's typical-only view and are
+  estimates, at every corner and in every Liberty view.
+* Only func and shift are constrained, so a capture cycle (``scan_mode`` 1, ``scan_en`` 0) is not
+  timed.
+* The constraints set no clock transition limit, so ``make clock-slew`` has nothing to measure.
+  ASAP7 has no antenna rules, so antenna is not checked.
+* The IR drop figure stops at the bump positions of section Supplies.
+* One mutant of the sign-off's control draw survives. It inverts the reset term of the return port's
+  clock-gate enable (``rd_valid | reset`` in rtl/tge_return.sv). It changes no port, and the
+  sign-off bench may not reach inside the design, so only the unit testbench of the return port
+  (``make return-sim-mutant``) sees it.

@@ -10,54 +10,108 @@ files that doubles as the reorder store. Tiles of 8x8 32-bit elements leave as r
 256-bit valid/ready port, one line per cycle. Configuration and status ride the die's 8-bit
 register ring. The block is implemented flat in ASAP7 at 1.125 GHz (888.8 ps) as the level `tge`.
 
-![Routed layout, metal 3 to 7](doc/layout.png)
+![Floorplan of the final database](doc/layout.png)
 
-The picture shows the routed GDS of run full-5, metal 3 to 7 (`make layout-picture`): the row of
-eight register files in facing pairs below the north port band, under the M5 straps of their own
-grid, with the M7 straps (cyan) and the M6 straps (yellow) of the power grid across the block.
+The picture is drawn from the final database of run full-6 by `make layout-picture`
+(scripts/layout_picture.py). It shows the eight register files with their pin edges (read data pins
+in red), the placed standard cells coloured by unit, and the north and west pin bands, without fill
+and power straps. Descriptors enter at the north-west and feed the address generators and the
+sixteen bank queues to the south. Read data enters in the middle of the north edge above the return
+stage and the register files, and tiles leave at the north-east.
 
 ## Targets and results
 
-The figures come from run full-5, one uninterrupted `make signoff FLOW_THREADS=11` from a clean
-checkout of commit a83aa96: synthesis, placement, the clock trees, routing, both ECO passes, the GDS,
-one whole `signoff run` in both modes at SS, TT and FF and the project's own checks
-([runs/full_5.rst](runs/full_5.rst)). That sign-off run failed only on the pending rows that
-full-4 had left, whose items now passed. With the rows removed, a second whole `signoff run` on the
-same build printed SIGNOFF PASS; its figures are in runs/signoff.csv. Setup and hold are with
-extracted parasitics, 5% OCV and the specified uncertainty. Since a83aa96 the flow has changed in
-one comment of flow/eco.tcl only.
+Every figure is from run full-6, one `make signoff FLOW_THREADS=11` from a clean checkout of commit
+a12d6a2 ([runs/full_6.rst](runs/full_6.rst)), unless the row names another run. Setup and hold are
+sign-off's, with extracted parasitics, 5% OCV and the specified uncertainty.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| clk_core period, setup | 888.8 ps | WNS +2.8 ps at SS, +149.2 ps at TT, +219.1 ps at FF | sign-off slack | met |
-| hold, func | 0 ps at SS, TT and FF | +28.1 ps at SS, +16.3 ps at TT, +5.0 ps at FF | sign-off slack | met |
-| hold, shift | 0 ps at SS, TT and FF | +28.1 ps at SS, +16.0 ps at TT, +4.2 ps at FF | sign-off slack | met |
-| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +463.2 ps at SS (on the reset pins), +575.1 ps at TT, +635.7 ps at FF | sign-off slack | met |
+| clk_core period, setup | 888.8 ps | WNS +1.9 ps at SS, +150.7 ps at TT, +218.2 ps at FF | sign-off slack | met |
+| hold, func | 0 ps at SS, TT and FF | +17.4 ps at SS, +8.7 ps at TT, +3.3 ps at FF | sign-off slack | met |
+| hold, shift | 0 ps at SS, TT and FF | +17.4 ps at SS, +8.7 ps at TT, +1.0 ps at FF | sign-off slack | met |
+| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +463.4 ps at SS (on the reset pins), +575.1 ps at TT, +635.0 ps at FF | sign-off slack | met |
 | throughput, requests | 990 per 1000 cycles | 1000 | `+test=workload` | met |
 | throughput, output lines | 990 per 1000 cycles | 994 | `+test=workload` | met |
-| clk_core insertion delay | at most 350 ps | 337.3 ps SS, 257.3 ps TT, 213.6 ps FF | scripts/clock_tree.tcl | met |
-| skew outside scheduled offsets | at most 80 ps | 58.8 ps SS, 45.2 ps TT, 39.8 ps FF | scripts/clock_tree.tcl | met |
-| scheduled offsets | within 100 ps, none at port registers | write clocks -82.2 ps SS, -61.5 ps FF | runs/offsets.txt | met |
-| north-edge port registers from their mean | within 30 ps | 27.4 ps SS, 21.5 ps TT, 18.1 ps FF | scripts/clock_tree.tcl | met |
-| hold buffers | under 8% of standard-cell area | 2.71% at SS and FF | scripts/cell_mix.tcl | met |
-| SLVT share | at most 32% of cells | 9.91% | scripts/cell_mix.tcl | met |
-| static IR drop | at most 3% per rail | 2.43% on VSS (17.0 mV), 2.27% on VDD, bumps at 40 um | sign-off ir | met |
-| slew, capacitance, fanout | Liberty and SDC limits | worst slew 277.4 ps at FF against 320 ps | sign-off electrical | met |
+| clk_core insertion delay | at most 350 ps | 337.8 ps SS, 258.1 ps TT, 214.6 ps FF | `make clock-tree` | met |
+| skew outside scheduled offsets | at most 80 ps | 59.5 ps SS, 45.9 ps TT, 40.9 ps FF | `make clock-tree` | met |
+| scheduled offsets | within 100 ps, none at port registers | write clocks -82.2 ps SS, -68.5 ps TT, -61.3 ps FF | runs/offsets.txt, `make offsets` | met |
+| north-edge port registers from their mean | within 30 ps | 27.4 ps SS, 21.5 ps TT, 18.2 ps FF | `make clock-tree` | met |
+| hold buffers | under 8% of standard-cell area | 2.15% inserted; 0.88% (func) and 1.33% (shift) needed at FF | `make hold-buffers` | met |
+| SLVT share | at most 32% of cells | 10.03% | `make cell-mix` | met |
+| static IR drop | at most 3% per rail | 2.41% on VSS (16.9 mV), 2.28% on VDD, bumps at 40 um | sign-off ir | met |
+| slew, capacitance, fanout | Liberty and SDC limits | worst slew 277.5 ps at FF against 320 ps | sign-off electrical | met |
 | DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7) | sign-off | met |
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off | met |
 | gate-level simulation | pass | 22 of 22 runs on both netlists | sign-off gatesim | met |
-| scan shift through every chain | pass | 8 chains, 9,355 flops, 0 mismatches | `make scan-sim` | met |
+| mutants | 85% of all, 70% of control | 100% (30 of 30), 95% (19 of 20) | sign-off mutants | met |
+| scan shift through every chain | pass | 8 chains, 8,355 flops, 0 mismatches | `make scan-sim` | met |
 | four-state reset simulation | no unknown control output | RTL, synthesized and final netlists pass | `make reset-sim`, `reset-sim-final` | met |
 | shift-mode hold exception | proved | 7 first stages, SE held at 1, D ignored | `make shift-exception` | met |
-| utilization at start | 54% | 54.5% at floorplan; 57.6% routed (standard cells without fill and the macros, over the core) | check-floorplan, sign-off placement survey | met |
-| size | about 47,000 instances | 34,421 synthesized cells, 37,898 placed cells without fill | sign-off size, placement survey | see runs/queue_depth.rst |
+| outline | at most 14,930 um2 | 172.80 x 86.40 um, 14,929.9 um2 | sign-off goals | met |
+| utilization at start | 54% | 54.5% at floorplan; 57.8% routed (cells, taps and macros over the core) | check-floorplan, sign-off placement | met |
+| size | about 34,400 synthesized cells | 34,421 synthesized, 37,428 placed without fill, 6,000.1 um2 | sign-off size and placement | met |
+
+Hold-buffer area of the final database, by mode and corner (`make hold-buffers`). A buffer counts
+as needed where the hold slack through it is smaller than its own delay, so that the path would
+miss without it. This is an estimate, since removing one buffer also changes its neighbours' loads.
+
+| corner | mode | hold buffers | area (um2) | share | needed | needed area (um2) | needed share |
+|---|---|---|---|---|---|---|---|
+| SS | func | 1,770 | 129.0 | 2.15% | 10 | 0.7 | 0.01% |
+| SS | shift | 1,770 | 129.0 | 2.15% | 11 | 0.8 | 0.01% |
+| FF | func | 1,770 | 129.0 | 2.15% | 723 | 52.7 | 0.88% |
+| FF | shift | 1,770 | 129.0 | 2.15% | 1,098 | 80.0 | 1.33% |
 
 Sign-off power on the workload is 74.9 mW, of which 59.9 mW is the register files' Liberty internal
 power and the specified 2 mW each. Figures that rest on the register file's typical-only timing
-view (macro paths and the write offset) are estimates. The SDC sets no clock-path transition
-limit, so `make clock-slew` has nothing to measure. Every run is recorded in
-[runs/](runs/README.rst), and `runs/signoff.csv` holds the figures of the passing sign-off run on
-the full-5 build.
+view (macro paths and the write offset) are estimates. Every run is recorded in
+[runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-6.
+
+## Release 1.0
+
+Release 1.0 is commit a12d6a2, built by run full-6 from a clean checkout with one
+`make signoff FLOW_THREADS=11 SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record RUN_NAME=full-6`. The
+commits after a12d6a2 change only the README, doc/ and runs/ (records, runs/signoff.csv and the
+picture from that run), none of which a stage reads.
+
+- Signed off: the whole `signoff run` printed `SIGNOFF PASS tge: 28 passed` in both modes at SS,
+  TT and FF, with signoff/pending empty. Not applicable there: frozen views, antenna (no ASAP7
+  rules), rebuilt views, levels (one flat level), faults and record comparison.
+- The project's own checks passed on the same build: the hand-off views and their check, the
+  clock-tree targets, the cell mix, the hold-buffer table, the clock slew, the offset table against
+  runs/offsets.txt, the shift-mode exception, the scan shift through all eight chains, the four-state
+  reset simulation on the RTL, synthesized and final netlists, and the return port simulation with
+  its mutant.
+- Open: one mutant of sign-off's control draw survives (19 of 20 caught). It inverts the reset term
+  of the return port's clock-gate enable (`rd_valid | reset` in rtl/tge_return.sv). It changes no
+  port, and the sign-off bench may not reach inside the design, so the sign-off draw cannot see it.
+  The return port's unit testbench sees it (`make return-sim-mutant`: 5,266 misses).
+- Thin figures: hold at FF is +1.0 ps in shift and +3.3 ps in func, and setup at SS is +1.9 ps.
+  The ECO repairs hold to 3 ps in its own view, and keeps a launch register's old parasitics after
+  a buffer is inserted beside it, which cost 2 ps on the worst shift path
+  ([runs/eco_3.rst](runs/eco_3.rst)).
+
+`make views` writes the hand-off views into build/tge/views, and `make check-views` checks them
+against the netlist, the floorplan's pin lists, the layout and the timer.
+
+| view | file |
+|---|---|
+| layout | tge.gds (the register file cell is empty) |
+| abstract | tge.lef |
+| timing models | tge_func_SS.lib, tge_func_TT.lib, tge_func_FF.lib, tge_shift_SS.lib, tge_shift_TT.lib, tge_shift_FF.lib |
+| netlist | tge.v |
+| parasitics | tge.spef |
+| constraints | tge_func.sdc, tge_shift.sdc |
+| manifest | MANIFEST.txt (commit, run, database and view checksums) |
+
+The die team's reference is [doc/integration.rst](doc/integration.rst): pin map, supplies,
+clocks, resets, ring, scan, timing model, views and limitations.
+
+Not run: a capture-mode timing (only func and shift are constrained), antenna checks (no ASAP7
+rules), IR drop beyond the bump positions of signoff/tge.toml, and any die-level timing with the
+views. The Liberty views carry no on-chip variation, so they are optimistic against the derated
+timer by up to 57 ps on input setup (run full-6), as doc/integration.rst states.
 
 ## RTL freeze
 
@@ -65,35 +119,12 @@ The RTL is frozen at `QUEUE_DEPTH` 6. The 54% starting utilization gave an outli
 (14,929.9 um2), with a core of 170.64 x 84.24 um. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-## Status
-
-The design is signed off at the commit that records run full-5: the whole `signoff run` on the
-full-5 build printed SIGNOFF PASS with signoff/pending empty, and the project's own checks all pass
-on the final database.
-
-- Closed: specification, interface and review table (doc/), two Murphi models of the tag and slot
-  protocol, the full RTL, the self-checking testbench (eleven runs), coverage (100% of lines and
-  branches) and mutants, gate-level simulation, equivalence, crossings, DRC, LVS, routing, power,
-  static IR drop with the strengthened grid, setup and hold in both modes at SS, TT and FF, slew,
-  the scan shift simulation, the four-state reset simulation on every netlist, the proof of the
-  shift-mode exception, the clock-tree targets, the hand-off views, and one `make signoff` from a
-  clean checkout to the end without a stop.
-- Open: one mutant of the sign-off's control draw survives in both full-4 and full-5 (the reset
-  term of the return port's clock-gate enable, `rd_valid | reset` in rtl/tge_return.sv, inverted).
-  The mutants group passes with it, but the bench has no check that sees it, and no better test has
-  been written yet.
-- Weaknesses: shift hold at FF has 4.2 ps of slack and func hold 5.0 ps, both on `rd_data` port
-  paths into the return port registers, because the ECO times each pass with SS and FF loaded
-  together and picks another port reference register than sign-off does at FF alone (see
-  [runs/eco_trials.rst](runs/eco_trials.rst)). In shift the ECO reads hold with scan_en free, so it
-  also repairs paths from the scan_en port that sign-off does not time.
-
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off: only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang,
-Verilator 5, Icarus Verilog and, for `make model` only, Rumur (installed by the target from the
-Debian package `rumur`).
+Verilator 5, Icarus Verilog, tclsh and, for `make model` only, Rumur (installed by the target from
+the Debian package `rumur`).
 
 ## Use
 
@@ -102,19 +133,21 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/tge.toml --only lock,design,bench,coverage,mutants`, the flow through
-placement with its constraint, macro and supply checks, the four-state reset simulation,
-`signoff run --early` on the placed database, the floorplan check and the proof of the shift-mode
-exception on the placed database.
+placement with its constraint, macro and supply checks, the four-state reset simulation, the return
+port simulation and its mutant, `signoff run --early` on the placed database, the floorplan check
+and the proof of the shift-mode exception on the placed database.
 
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
-| `make signoff` | every stage to GDS, the whole sign-off run, then the views and the project's own scripts (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | every stage to GDS, the whole sign-off run, then the views and the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `RUN_NAME` names the run in the view manifest) |
+| `make views`, `make check-views` | the hand-off views and their check |
+| `make offsets`, `make offsets-update` | the offset table of the final database against runs/offsets.txt, and its replacement |
+| `make hold-buffers` | the hold-buffer table by mode and corner |
 | `make shift-exception` | the proof of the shift-mode hold exception on the final database |
-| `make layout-picture` | the picture of the routed layout |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode |
+| `make layout-picture` | the floorplan picture of the final database |
 | `make model` | the Murphi models (outside CI) |
-| `make reset-sim`, `make scan-sim` | the four-state reset and scan shift simulations |
+| `make reset-sim`, `make scan-sim`, `make return-sim` | the four-state reset, scan shift and return port simulations |
 
 The design is one level, so there is no flat timing across a hierarchy to check.
