@@ -72,8 +72,10 @@ view (macro paths and the write offset) are estimates. Every run is recorded in
 
 Release 1.0 is commit a12d6a2, built by run full-6 from a clean checkout with one
 `make signoff FLOW_THREADS=11 SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record RUN_NAME=full-6`. The
-commits after a12d6a2 change only the README, doc/ and runs/ (records, runs/signoff.csv and the
-picture from that run), none of which a stage reads.
+commits after a12d6a2 change the README, doc/ and runs/ (records, runs/signoff.csv and the
+picture from that run), none of which a stage reads, and let four check scripts share one Liberty
+read (scripts/corner_liberty.tcl). The clock-tree, offset and hold-buffer checks of those scripts
+were run again on the full-6 build and gave the same figures.
 
 - Signed off: the whole `signoff run` printed `SIGNOFF PASS tge: 28 passed` in both modes at SS,
   TT and FF, with signoff/pending empty. Not applicable there: frozen views, antenna (no ASAP7
