@@ -7,27 +7,23 @@ source flow/settings.tcl
 # The placement estimate misses long clock wires below a gate. In run full-7 the gate of the tile output registers stood
 # 30 um west of nine of its ten registers, and the tree below it ran there and back, so that they arrived 43 ps after the
 # register mean on the routed layout while the estimate had them within 25 ps. The tree is therefore routed globally here
-# as the route stage will route it, and the gated branches are balanced once more on those parasitics. This runs in a
-# session of its own: the estimator keeps the edited clock nets as invalid, and the resizer stops on them (EST-0104).
-# The macro clock gates keep their taps.
-set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-set rc_script [read $rc_file]
-close $rc_file
-foreach corner {SS FF} {
-    eval [string map [list set_layer_rc "set_layer_rc -corner $corner" set_wire_rc "set_wire_rc -corner $corner"] $rc_script]
-    set_wire_rc -corner $corner -clock -layer M5
-}
+# as the route stage will route it, and the ungated register tree and then the gated branches are balanced once more on
+# those parasitics. This runs in a session of its own: the estimator keeps the edited clock nets as invalid, and the
+# resizer stops on them (EST-0104). The macro clock gates keep their taps.
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
+source flow/routing_layers.tcl
 pin_access
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 
 source flow/gate_taps.tcl
+global_route -start_incremental
+balance_ungated_tree 10 "global route"
+global_route -end_incremental
+estimate_parasitics -global_routing
 set macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -3,16 +3,7 @@ source flow/libraries.tcl
 read_db $build/place/tge.odb
 source flow/settings.tcl
 
-# wire parasitics
-# The platform sets its layer and wire values without a corner, which with two corners defined leaves both at zero, so its script is replayed for each corner.
-# Clock wires are then estimated on M5, where the tree is routed, instead of at the platform's 51 ohm/um.
-set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-set rc_script [read $rc_file]
-close $rc_file
-foreach corner {SS FF} {
-    eval [string map [list set_layer_rc "set_layer_rc -corner $corner" set_wire_rc "set_wire_rc -corner $corner"] $rc_script]
-    set_wire_rc -corner $corner -clock -layer M5
-}
+source flow/wire_rc.tcl
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
@@ -88,6 +79,8 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 source flow/gate_taps.tcl
+balance_ungated_tree 10 tree
+estimate_parasitics -placement
 
 proc macro_pin_arrival {gate} {
     set net [[$gate findITerm GCLK] getNet]

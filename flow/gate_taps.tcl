@@ -53,23 +53,28 @@ proc register_mean {} {
     return [expr {$total / $count}]
 }
 
-# Hang a gate on the tap whose arrival, with the gate's own delay, puts the macro pin at the target.
+# Hang a gate on the tap whose arrival, with the gate's own delay, puts the macro pin at the target, and return the tap.
 # Distance counts at 0.5 ps/um so that a tap across the block loses to a nearby one of similar arrival.
-proc hang_gate {gate target gate_delay} {
+# A tree buffer is hung by its input, and never on a net of its own subtree, which would close a loop.
+proc hang_gate {gate target gate_delay {input CLK} {excluded {}} {per_um 0.5}} {
     lassign [$gate getLocation] gate_x gate_y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best ""
     foreach tap [tree_taps] {
         lassign $tap net arrival x y
+        if {$net in $excluded} {
+            continue
+        }
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-        set cost [expr {abs($arrival + $gate_delay - $target) + 0.5 * $distance}]
+        set cost [expr {abs($arrival + $gate_delay - $target) + $per_um * $distance}]
         if {$best eq "" || $cost < [lindex $best 1]} {
             set best [list $net $cost]
         }
     }
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [$gate findITerm $input]
     $clock_pin disconnect
     $clock_pin connect [lindex $best 0]
+    return [lindex $best 0]
 }
 
 # clock pins of the registers behind a gate, through buffers
@@ -95,7 +100,6 @@ proc gated_registers {net} {
 # whose registers arrive more than the limit from the register mean, is hung again on the tap that brings them to it.
 proc balance_gated_branches {limit skip stage} {
     set mean [register_mean]
-    set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]] || $inst in $skip
             || ![string match "*u_core_clock_mux* 0" [clock_source [[$inst findITerm CLK] getNet]]]} {
@@ -111,8 +115,91 @@ proc balance_gated_branches {limit skip stage} {
             set clock_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
             hang_gate $inst [expr {$clock_arrival - $offset}] 0.0
             utl::info FLW 31 [format "%s: %s, %d registers %.1f ps from the register mean, hung again" $stage [$inst getName] [llength $registers] $offset]
-            incr moved
         }
     }
-    return $moved
+}
+
+# clock nets and register clock pins below a tree buffer, through buffers only
+proc buffer_subtree {inst} {
+    set net [[$inst getFirstOutput] getNet]
+    set nets [list $net]
+    set pins {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match BUF* $master]} {
+            lassign [buffer_subtree $sink] below_nets below_pins below_others
+            set nets [concat $nets $below_nets]
+            set pins [concat $pins $below_pins]
+            incr others $below_others
+        } elseif {[string match SDF* $master]} {
+            lappend pins [get_pins [$sink getName]/CLK]
+        } else {
+            incr others
+        }
+    }
+    return [list $nets $pins $others]
+}
+
+# ungated register tree against the gated registers
+# The tree builder gives the ungated registers a tree of their own and delays its root with a chain of buffers to the
+# arrival of the clock gates' pins, not of the registers behind the gates. In run full-8 the 613 ungated registers then
+# arrived 10 to 40 ps after the register mean at SS, 23 ps on average, and the port registers among them up to 39 ps
+# after the mean of the port registers. The highest buffer that drives ungated registers alone is hung again on the tap that brings their mean to
+# the mean of the gated registers, when the two lie more than the limit apart. Its distance counts at 0.1 ps/um, about
+# what a BUFx12 takes to drive a wire on M5 at SS, since the tie-break of the gates kept it on its own chain net in run
+# trial-13 (16.6 ps late, with the buffer before it 22 um away).
+proc balance_ungated_tree {limit stage} {
+    set ungated {}
+    set gated {}
+    foreach pin [all_registers -clock_pins -clock clk_core] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match "*u_core_clock_mux* 0" [clock_source [[$inst findITerm CLK] getNet]]]} {
+            lappend ungated $pin
+        } else {
+            lappend gated $pin
+        }
+    }
+    set means {}
+    foreach pins [list $ungated $gated] {
+        lappend means [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+    }
+    set offset [expr {[lindex $means 0] - [lindex $means 1]}]
+    if {abs($offset) <= $limit} {
+        utl::info FLW 32 [format "%s: %d ungated registers %.1f ps from the mean of the %d gated ones" $stage [llength $ungated] $offset [llength $gated]]
+        return
+    }
+    # From an ungated register up through the tree, as long as the buffer's subtree holds ungated registers alone.
+    set root ""
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $ungated 0]]] findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set inst [$driver getInst]
+        lassign [buffer_subtree $inst] nets pins others
+        if {$others > 0} {
+            break
+        }
+        set root [list $inst $nets [llength $pins]]
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$root eq ""} {
+        utl::error FLW 33 "$stage: no buffer drives ungated registers alone"
+    }
+    lassign $root inst nets count
+    set input_arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set old_tap [[$inst findITerm A] getNet]
+    set tap [hang_gate $inst [expr {$input_arrival - $offset}] 0.0 A $nets 0.1]
+    utl::info FLW 32 [format "%s: %d ungated registers %.1f ps from the mean of the %d gated ones, %s with %d of them %s" \
+        $stage [llength $ungated] $offset [llength $gated] [$inst getName] $count \
+        [expr {$tap eq $old_tap ? "kept on [$tap getName]" : "hung again from [$old_tap getName] on [$tap getName]"}]]
 }

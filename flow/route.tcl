@@ -3,15 +3,7 @@ source flow/libraries.tcl
 read_db $build/cts/tge.odb
 source flow/settings.tcl
 
-# The platform's layer values are replayed for each corner, since without a corner they reach neither.
-# Until global routing, clock wires are estimated on M5 as for the tree.
-set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-set rc_script [read $rc_file]
-close $rc_file
-foreach corner {SS FF} {
-    eval [string map [list set_layer_rc "set_layer_rc -corner $corner" set_wire_rc "set_wire_rc -corner $corner"] $rc_script]
-    set_wire_rc -corner $corner -clock -layer M5
-}
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -27,11 +19,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# layers
-# Signals use M2 to M7 and reach the cell pins on M1. M8 and M9 carry only the power mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
+source flow/routing_layers.tcl
 
 # global route
 pin_access

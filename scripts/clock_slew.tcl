@@ -1,7 +1,6 @@
 set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge"}]
 set corner $::env(TGE_CORNER)
 set mode $::env(TGE_MODE)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 # The limit is the one the mode's SDC gives with set_max_transition -clock_path. OpenSTA applies that limit to ideal clocks only,
 # so the propagated tree is measured here.
@@ -18,20 +17,7 @@ if {$limit eq ""} {
     exit 1
 }
 
-source scripts/corner_liberty.tcl
-
-# The final layout is timed with its extracted parasitics, an earlier stage with the estimate from placement.
-set stage [expr {[info exists ::env(TGE_STAGE)] ? $::env(TGE_STAGE) : "final"}]
-read_db $build/$stage/tge.odb
-if {$stage eq "final"} {
-    read_spef $build/final/tge.spef
-} else {
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+source scripts/timing_session.tcl
 
 # every pin on a net of the clock network: tree buffers, gates, muxes and clock pins
 proc sta_pin {iterm} {

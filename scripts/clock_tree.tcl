@@ -1,20 +1,7 @@
 set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge"}]
 set corner $::env(TGE_CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-source scripts/corner_liberty.tcl
-# The final layout is timed with its extracted parasitics, an earlier stage with the estimate from placement.
-set stage [expr {[info exists ::env(TGE_STAGE)] ? $::env(TGE_STAGE) : "final"}]
-read_db $build/$stage/tge.odb
-if {$stage eq "final"} {
-    read_spef $build/final/tge.spef
-} else {
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set mode func
+source scripts/timing_session.tcl
 
 # Arrival of a clock pin, midway between its early and late edges.
 proc arrival {pin} {

@@ -2,11 +2,7 @@ set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge
 set corner $::env(TGE_CORNER)
 set mode $::env(TGE_MODE)
 
-source scripts/corner_liberty.tcl
-read_db $build/final/tge.odb
-read_spef $build/final/tge.spef
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+source scripts/timing_session.tcl
 
 # The library makes the hold check of a scan flop's D pin conditional on SE low, and OpenSTA drops it while scan_en is held at 1.
 # Sign-off times that check in shift as well, so scan_en is left free here, as in the ECO's shift pass.

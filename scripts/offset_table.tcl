@@ -77,12 +77,8 @@ if {![info exists ::env(TGE_CORNER)]} {
 }
 
 set corner $::env(TGE_CORNER)
-
-source scripts/corner_liberty.tcl
-read_db $build/final/tge.odb
-read_spef $build/final/tge.spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set mode func
+source scripts/timing_session.tcl
 
 proc arrival {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]

@@ -3,11 +3,7 @@ set corner $::env(TGE_CORNER)
 set mode $::env(TGE_MODE)
 
 # census of the transitions at the input pins of the final layout, data and clock apart, with its extracted parasitics
-source scripts/corner_liberty.tcl
-read_db $build/final/tge.odb
-read_spef $build/final/tge.spef
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+source scripts/timing_session.tcl
 
 set steps {100 150 160}
 foreach kind {data clock} {

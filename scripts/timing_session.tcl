@@ -1,0 +1,15 @@
+# one corner's timing session of a check: the corner's Liberty, the database of a stage and the constraints of a mode
+# The final layout is timed with its extracted parasitics, an earlier stage (TGE_STAGE) with the estimate from placement.
+# The caller sets build, corner and mode.
+source scripts/corner_liberty.tcl
+set stage [expr {[info exists ::env(TGE_STAGE)] ? $::env(TGE_STAGE) : "final"}]
+read_db $build/$stage/tge.odb
+if {$stage eq "final"} {
+    read_spef $build/final/tge.spef
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
