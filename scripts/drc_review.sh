@@ -4,8 +4,11 @@ cd "$(dirname "$0")/.."
 [ $# -gt 0 ] || { echo "usage: $0 SEED..."; exit 2; }
 
 # markers, stock markers, grid columns and rows, then each window drawn as column,row from the south-west corner
-# The sign-off writes its windows as window0.gds and so on, in no order of place. Each is a cut of the GDS that keeps
-# every shape near the window whole and adds one tap, so the window is the square of the grid that holds most small shapes.
+# The sign-off writes its windows as window0.gds and so on, in no order of place. Each is a flat cut of the GDS that keeps
+# every shape near the window whole, so cells beside the window spill into the next square of the grid. The window is the
+# square that holds the middle of the small shapes: the midpoint of their 5th and 95th percentiles in x and in y. The
+# earlier rule, the square with the most small shapes, named the window beside a register file wrongly where a column of
+# cells at its edge outnumbered the vias over the macro. A middle more than 4 um off its square's centre is no answer.
 drawn_windows() {
     python3 - "$1" <<'EOF'
 import json, math, pathlib, sys
@@ -14,21 +17,31 @@ import klayout.db as db
 folder = pathlib.Path(sys.argv[1])
 figures = json.loads((folder / "report.json").read_text())["checks"]["drc"]["figures"]
 squares = []
-for path in folder.glob("drc/window*.gds"):
+for path in sorted(folder.glob("drc/window*.gds")):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
     outline = top.dbbox()
     columns, rows = math.ceil(outline.width() / 10), math.ceil(outline.height() / 10)
-    counts = {}
+    pitch_x, pitch_y = outline.width() / columns, outline.height() / rows
+    xs, ys = [], []
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             box = shape.dbbox()
             if box.width() < 1 and box.height() < 1:
-                square = (int((box.center().x - outline.left) * columns // outline.width()),
-                          int((box.center().y - outline.bottom) * rows // outline.height()))
-                counts[square] = counts.get(square, 0) + 1
-    squares.append(max(counts, key=counts.get))
+                xs.append(box.center().x - outline.left)
+                ys.append(box.center().y - outline.bottom)
+    if len(xs) < 20:
+        sys.exit(f"{path}: {len(xs)} small shapes")
+    xs.sort()
+    ys.sort()
+    tail = len(xs) // 20
+    x = (xs[tail] + xs[-tail - 1]) / 2
+    y = (ys[tail] + ys[-tail - 1]) / 2
+    column, row = int(x // pitch_x), int(y // pitch_y)
+    if max(abs(x - (column + 0.5) * pitch_x), abs(y - (row + 0.5) * pitch_y)) > 4:
+        sys.exit(f"{path}: middle of the small shapes at {x:.2f}, {y:.2f} um, too far from a square's centre")
+    squares.append((column, row))
 if not squares or len(set(squares)) != len(squares):
     sys.exit(f"{folder}: {len(squares)} window files, {len(set(squares))} windows told apart")
 print(figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"], columns, rows,
