@@ -5,7 +5,7 @@ CONFIG := signoff/tge.toml
 SIGNOFF_CORES ?= 8
 
 help:
-	@echo "targets: bench mutants ci early model synth floorplan place cts route finish views signoff release drc-review"
+	@echo "targets: bench mutants ci early model synth floorplan place cts route finish views signoff release drc-review drc-windows"
 
 include flow/flow.mk
 include flow/back.mk
@@ -35,7 +35,13 @@ drc_seeds = $(shell seq 1 45)
 drc-review:
 	bash scripts/drc_review.sh $(drc_seeds)
 
-.PHONY: drc-review
+# the platform's deck on the windows that those draws did not reach, judged against the rules that mark in the draws
+drc_windows = none
+drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --gds build/tge/final/tge.gds --out build/signoff/drc_windows \
+		--reference $(addprefix build/signoff/drc_seed_,$(drc_seeds)) -- $(drc_windows)
+
+.PHONY: drc-review drc-windows
 
 # whole sign-off: every stage to GDS, the hand-off views, the sign-off command, then the project's own checks
 # A miss in one of them does not stop the others. SIGNOFF_FLAGS=--record writes runs/signoff.csv, so the views and
