@@ -149,10 +149,10 @@ proc buffer_subtree {inst} {
 # The tree builder gives the ungated registers a tree of their own and delays its root with a chain of buffers to the
 # arrival of the clock gates' pins, not of the registers behind the gates. In run full-8 the 613 ungated registers then
 # arrived 10 to 40 ps after the register mean at SS, 23 ps on average, and the port registers among them up to 39 ps
-# after the mean of the port registers. The highest buffer that drives ungated registers alone is hung again on the tap that brings their mean to
-# the mean of the gated registers, when the two lie more than the limit apart. Its distance counts at 0.1 ps/um, about
-# what a BUFx12 takes to drive a wire on M5 at SS, since the tie-break of the gates kept it on its own chain net in run
-# trial-13 (16.6 ps late, with the buffer before it 22 um away).
+# after the mean of the port registers. The highest buffer that drives ungated registers alone is hung again on the
+# tap that brings their mean to the mean of the gated registers, when the two lie more than the limit apart. Its
+# distance counts at 0.1 ps/um, about what a BUFx12 takes to drive a wire on M5 at SS, since the tie-break of the gates
+# kept it on its own chain net in run trial-13 (16.6 ps late, with the buffer before it 22 um away).
 proc balance_ungated_tree {limit stage} {
     set ungated {}
     set gated {}
