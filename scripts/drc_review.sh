@@ -49,11 +49,11 @@ print(figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"],
 EOF
 }
 
-# The draws run three at a time, each on 4 cores.
+# The draws run DRC_JOBS at a time (three unless set), each on 4 cores.
 mkdir -p build/signoff
 status=0
 total=0
-printf '%s\n' "$@" | xargs -P 3 -I SEED sh -c \
+printf '%s\n' "$@" | xargs -P "${DRC_JOBS:-3}" -I SEED sh -c \
     'signoff run signoff/tge.toml --only drc --seed SEED -j 4 --out build/signoff/drc_seed_SEED > build/signoff/drc_seed_SEED.log 2>&1; echo $? > build/signoff/drc_seed_SEED.status'
 declare -A covered=()
 for seed in "$@"; do
