@@ -147,7 +147,7 @@ global_route -start_incremental
 # slew on signal nets
 # The resizer has no parasitics for a routed net and would judge it without its wires.
 # Instead, every net with a slow pin is rebuilt as a two-level tree: its loads are cut by halves, along the longer side of their box,
-# into groups of at most 24 pins, and each group gets a new buffer at its centre.
+# into groups of at most 24 pins, and each group gets a new buffer at its centre (a single group beside the driver, below).
 # All input pins outside the clock network are read, scan enable included (run full-4: a 119-pin net from a placement buffer read 205 ps
 # on global-route parasitics and 345 ps routed). Moving only the slow pins to one buffer left the rest of such a net long: in trial
 # eco-1 on the full-4 database the rerouted remainders of three scan-enable nets read up to 355 ps.
@@ -177,10 +177,18 @@ dict for {name net} $slow {
         lappend loads [concat [pin_location $pin] [list $pin]]
     }
     lappend split_nets [sta::sta_to_db_net $net]
-    foreach group [load_groups $loads] {
+    set groups [load_groups $loads]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    foreach group $groups {
         set x [tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]
         set y [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]
         set centre [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+        # A net of one group gets its buffer beside its driver, so that the buffer, not the driver, drives the wire to the
+        # loads. At the loads' centre the driver kept its long wire: in trial-14 an AO32x1 33 um from its loads read 162 ps
+        # at sign-off after each shift round had put a buffer at the loads, the second one beside the first.
+        if {[llength $groups] == 1 && [llength $drivers] == 1} {
+            set centre [lmap coordinate [pin_location [lindex $drivers 0]] {expr {double($coordinate) / $dbu}}]
+        }
         insert_buffer -net $name -load_pins [lmap load $group {lindex $load 2}] -buffer_cell BUFx12f_ASAP7_75t_L -location $centre \
             -buffer_name slew_buffer_${pass}_ -net_name slew_net_${pass}_
         incr buffers
