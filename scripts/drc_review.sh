@@ -49,11 +49,28 @@ print(figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"],
 EOF
 }
 
-# The draws run DRC_JOBS at a time (three unless set), each on 4 cores.
+# A seed whose earlier run passed on this same GDS and database, as its report's input hashes show, is read again and
+# not run again. The other draws run DRC_JOBS at a time (three unless set), each on 4 cores.
 mkdir -p build/signoff
 status=0
 total=0
-printf '%s\n' "$@" | xargs -P "${DRC_JOBS:-3}" -I SEED sh -c \
+hashes="$(sha256sum build/tge/final/tge.gds build/tge/final/tge.odb)" || exit 1
+earlier() {
+    [ "$(cat "build/signoff/drc_seed_$1.status" 2>/dev/null)" = 0 ] && python3 - "build/signoff/drc_seed_$1/report.json" "$hashes" <<'EOF'
+import json, sys
+inputs = json.load(open(sys.argv[1]))["inputs"]
+sys.exit(0 if all(inputs.get(path) == digest for digest, path in (line.split() for line in sys.argv[2].splitlines())) else 1)
+EOF
+}
+to_run=()
+for seed in "$@"; do
+    if earlier "$seed" 2>/dev/null; then
+        echo "seed $seed: run earlier on this GDS and database, read again"
+    else
+        to_run+=("$seed")
+    fi
+done
+[ ${#to_run[@]} -eq 0 ] || printf '%s\n' "${to_run[@]}" | xargs -P "${DRC_JOBS:-3}" -I SEED sh -c \
     'signoff run signoff/tge.toml --only drc --seed SEED -j 4 --out build/signoff/drc_seed_SEED > build/signoff/drc_seed_SEED.log 2>&1; echo $? > build/signoff/drc_seed_SEED.status'
 declare -A covered=()
 for seed in "$@"; do
