@@ -184,8 +184,8 @@ dict for {name net} $slow {
         set y [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]
         set centre [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
         # A net of one group gets its buffer beside its driver, so that the buffer, not the driver, drives the wire to the
-        # loads. At the loads' centre the driver kept its long wire: in trial-14 an AO32x1 33 um from its loads read 162 ps
-        # at sign-off after each shift round had put a buffer at the loads, the second one beside the first.
+        # loads. At the loads' centre the driver kept its long wire: in trial-14 an AO32x1 34 um from its one load read
+        # 162 ps at sign-off after each of the four rounds had put a buffer at the load, each beside the one before.
         if {[llength $groups] == 1 && [llength $drivers] == 1} {
             set centre [lmap coordinate [pin_location [lindex $drivers 0]] {expr {double($coordinate) / $dbu}}]
         }
