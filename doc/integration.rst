@@ -8,7 +8,7 @@ carries 64 copies of it. Each copy is the hardened ASAP7 level ``tge``, one flat
 wide interfaces face the channel switch on the north edge. The register ring, the clocks, the
 resets and scan are on the west edge. The function behind the ports is given in Grapefruit-TGE
 Specification and the transfers in Grapefruit-TGE Interface. The block is signed off on the database
-of run full-8 (release 1.1), and every measured figure stands in a table or sentence that names its
+of run full-10 (release 1.1), and every measured figure stands in a table or sentence that names its
 run.
 
 Outline and pins
@@ -31,7 +31,7 @@ in its pin order from west to east, with bus bits ascending. The pins are on M5,
 and 0.4 um deep at the edge, and each pin centre is on an M5 track (0.048 um). The pins are spread
 evenly from 2.16 um inside the west corner to 2.16 um inside the east corner, a nominal spacing of
 0.237 um, so neighbouring pins are 0.240 um (5 tracks) or 0.192 um (4 tracks) apart. The
-coordinates below are pin centres in the LEF views of runs full-6 and full-8, which agree,
+coordinates below are pin centres in the LEF views of runs full-6, full-8 and full-10, which agree,
 measured from the west edge.
 
 ===============  =====  =====================================================  =======  =======
@@ -51,7 +51,7 @@ West edge
 The ring, clock, reset and scan pins are on M4, each 0.4 um deep at the edge and 0.024 um wide, at
 a pitch of 0.96 um (20 tracks). They are listed from north to south, bus bits ascending to the
 south, and the column of 41 pins is centred on the edge. The y values are pin centres in the LEF
-views of runs full-6 and full-8, which agree.
+views of runs full-6, full-8 and full-10, which agree.
 
 ==========================================  ==================
 Pins, north to south                        y (um)
@@ -76,7 +76,7 @@ The block has one supply pair, VDD and VSS, with its pins on M9. Its grid ends i
 straps on M8 (east to west) and M9 (north to south), at a pitch of 5.4 um per rail. M7 straps
 (0.544 um at 5.4 um) join the M6 straps to M8, and each register file has its own M5 grid. The
 layer table is given in Grapefruit-TGE Specification, section Routing and power, and the pin
-straps below are those of the LEF views of runs full-6 and full-8, which agree.
+straps below are those of the LEF views of runs full-6, full-8 and full-10, which agree.
 
 =====  ====================  =================================  ==================
 Rail   M9 pin straps         Centres (um)                       Extent in y (um)
@@ -216,8 +216,8 @@ shift    1              1            ``scan_clk`` (10 ns) at both roots
 =======  =============  ===========  =======================================
 
 Scan is full. Every flop except the register file contents is an SDFH scan flop, and chain n runs
-from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths below are those of runs full-6 and
-full-8, which agree.
+from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths below are those of runs full-6,
+full-8 and full-10, which agree.
 
 =======  ===============  ===============  ===============================================
 Chain    Func domain      Flops            Contents
@@ -351,8 +351,8 @@ the driver's table, without derate and without the wire.
 The scalar arcs have no transition axis. The early paths of every view are timed with an ideal
 edge at the pins, and the late paths with the slowest edge that the specified BUFx4_ASAP7_75t_R
 gives at the first pins behind each port. The views hold for any transition at the pins up to that
-edge, which is at most 34.8 ps (SS), 24.2 ps (TT) and 18.7 ps (FF), on ``rd_valid`` (run full-8;
-24.8 ps at SS on ``rd_data[24]`` in run full-6).
+edge, which is at most 34.2 ps (SS), 23.7 ps (TT) and 18.3 ps (FF), on ``rd_valid`` (run full-10;
+34.8 ps at SS in run full-8, 24.8 ps at SS on ``rd_data[24]`` in run full-6).
 
 The shift views leave ``scan_en`` free and cut its own paths, because with the test enable of the
 clock gates held at 1 OpenSTA passes no clock edge through them and most ports would get no arcs.
@@ -399,7 +399,7 @@ than 15 ps. The bound follows from what the views cannot represent:
   driver's edge does. The first cells are BUFx2, BUFx8 and the AO22x2 clock muxes, whose delay in
   the kit's tables rises by at most 0.385 ps per ps of input transition up to 40 ps at SS, at any
   load of the tables (the slope falls as the transition grows). With at most 34.8 ps at the first
-  pins (run full-8), an early path is at most 0.385 x 34.8 = 13.4 ps too fast. Hold arcs take this on the data pin, and setup arcs, resets and
+  pins (run full-8; 34.2 ps in run full-10), an early path is at most 0.385 x 34.8 = 13.4 ps too fast. Hold arcs take this on the data pin, and setup arcs, resets and
   the early clock-to-output on the clock pin. The late paths add the degradation of the port's own
   wire once more, below 1 ps.
 
@@ -413,9 +413,9 @@ the copy::
     python3 scripts/check_views.py --views /tmp/views_low
 
 It reports ``FAIL func SS: setup arc of desc_data[5] (rise) is optimistic by 1.674 ps`` on the
-database of run full-8 (1.677 ps on run full-6), besides the changed checksum.
+database of run full-10, as on run full-8 (1.677 ps on run full-6), besides the changed checksum.
 
-Pessimism of the views against the timer on the database of run full-8, in ps (``make
+Pessimism of the views against the timer on the database of run full-10, in ps (``make
 check-views`` of that run). The last column gives the same comparison for the release 1.0 views
 on the database of run full-6 (one view per corner, without derates), where a negative figure is
 optimistic:
@@ -423,14 +423,14 @@ optimistic:
 ======  ======  ============  ============  ============  =============  ============  =================
 Mode    Corner  Input setup   Input hold    Reset         Late output    Early output  Release 1.0 worst
 ======  ======  ============  ============  ============  =============  ============  =================
-func    SS      3.3 to 6.4    3.0 to 8.9    3.3 to 3.4    0.02           3.3           -30.0 setup,
+func    SS      3.3 to 6.3    2.9 to 8.8    3.3 to 3.4    0.02           3.3           -30.0 setup,
                                                                                        -22.1 hold,
                                                                                        -36.2 late output
-func    TT      2.0 to 4.9    1.8 to 4.9    2.0           0.02           2.0           -18.5, -16.3, -28.1
-func    FF      1.2 to 3.5    1.2 to 2.9    1.2           0.02           1.2           -14.6, -13.2, -23.7
-shift   SS      4.6 to 7.6    3.0 to 8.9    4.6           0.04           4.5           -29.8, -24.8, -38.9
-shift   TT      3.0 to 5.9    1.8 to 4.9    3.0 to 3.1    0.04           3.0           -18.2, -18.3, -30.1
-shift   FF      1.9 to 4.2    1.2 to 2.9    1.9           0.03           1.9           -14.5, -14.6, -25.1
+func    TT      2.0 to 4.8    1.7 to 4.8    2.0           0.02           2.0           -18.5, -16.3, -28.1
+func    FF      1.2 to 3.5    1.1 to 2.9    1.2           0.02           1.2           -14.6, -13.2, -23.7
+shift   SS      4.6 to 7.5    2.9 to 8.8    4.6           0.04           4.5           -29.8, -24.8, -38.9
+shift   TT      3.0 to 5.8    1.7 to 4.8    3.0 to 3.1    0.04           3.0           -18.2, -18.3, -30.1
+shift   FF      1.9 to 4.2    1.1 to 2.9    1.9           0.03           1.9           -14.5, -14.6, -25.1
 ======  ======  ============  ============  ============  =============  ============  =================
 
 Release 1.0 had no early clock-to-output, and its late values were optimistic for hold by up to
@@ -448,45 +448,44 @@ What the views do not represent:
 Measured figures
 ================
 
-The figures below are from run full-8, the release 1.1 build, with release 1.0 (run full-6) beside
+The figures below are from run full-10, the release 1.1 build, with release 1.0 (run full-6) beside
 them. The sign-off figures are from its whole ``signoff run``, and the clock and hold-buffer figures
 are from the project's checks on its final database.
 
 =============================================  ==========================================  ===============================  ======================
-Figure                                         Run full-8                                  Run full-6                       Source
+Figure                                         Run full-10                                 Run full-6                       Source
 =============================================  ==========================================  ===============================  ======================
-sign-off                                       SIGNOFF PASS (``--release``)                SIGNOFF PASS                     ``signoff run``
-setup WNS, func                                +2.6 ps SS, +140.4 ps TT, +210.7 ps FF      +1.9, +150.7, +218.2 ps          ``signoff run``
-hold WNS, func                                 +20.8 ps SS, +10.2 ps TT, +3.2 ps FF        +17.4, +8.7, +3.3 ps             ``signoff run``
-setup WNS, shift                               +467.9 ps SS, +579.6 ps TT, +638.1 ps FF    +463.4, +575.1, +635.0 ps        ``signoff run``
-hold WNS, shift                                +20.8 ps SS, +10.2 ps TT, +2.6 ps FF        +17.4, +8.7, +1.0 ps             ``signoff run``
-worst data transition (limit 160 ps)           143.5 ps at SS, 134.8 ps at FF              277.5 ps at FF (no limit)        ``signoff run``
-worst clock pin transition (limit 80 ps)       59.5 ps at SS                               88.2 ps (no limit)               ``make clock-slew``
-static IR drop (limit 3% per rail)             2.67% (18.7 mV)                             2.41% (16.9 mV) on VSS           ``signoff run``
+sign-off                                       SIGNOFF PASS (``--record`` and              SIGNOFF PASS                     ``signoff run``
+                                               ``--release``)
+setup WNS, func                                +3.3 ps SS, +140.8 ps TT, +210.4 ps FF      +1.9, +150.7, +218.2 ps          ``signoff run``
+hold WNS, func                                 +18.1 ps SS, +10.3 ps TT, +3.2 ps FF        +17.4, +8.7, +3.3 ps             ``signoff run``
+setup WNS, shift                               +470.3 ps SS, +581.5 ps TT, +641.0 ps FF    +463.4, +575.1, +635.0 ps        ``signoff run``
+hold WNS, shift                                +18.1 ps SS, +10.3 ps TT, +1.8 ps FF        +17.4, +8.7, +1.0 ps             ``signoff run``
+worst data transition (limit 160 ps)           141.5 ps at SS, 137.8 ps at FF              277.5 ps at FF (no limit)        ``make transitions``
+worst clock pin transition (limit 80 ps)       61.2 ps at SS                               88.2 ps (no limit)               ``make clock-slew``
+static IR drop (limit 3% per rail)             2.56% (17.9 mV)                             2.41% (16.9 mV) on VSS           ``signoff run``
 power on the workload                          75.2 mW, of which 59.9 mW in the register   74.9 mW                          ``signoff run``
                                                files
-``clk_core`` insertion delay (limit 350 ps)    340.1 ps SS, 263.1 ps TT, 221.3 ps FF       337.8, 258.1, 214.6 ps           ``make clock-tree``
-port registers from their mean (limit 30 ps)   missed: 39.0 ps SS, 34.0 TT, 31.4 FF        27.4, 21.5, 18.2 ps              ``make clock-tree``
-skew outside scheduled offsets (limit 80 ps)   66.4 ps SS, 56.7 ps TT, 52.5 ps FF          59.5, 45.9, 40.9 ps              ``make clock-tree``
-write clock advance (limit 100 ps)             89.1 ps SS, 69.9 ps TT, 59.7 ps FF          82.2, 68.5, 61.3 ps              ``make clock-tree``
-cells                                          34,421 synthesized, 38,929 placed           34,421, 37,428                   ``signoff run``
+``clk_core`` insertion delay (limit 350 ps)    320.5 ps SS, 248.6 ps TT, 209.4 ps FF       337.8, 258.1, 214.6 ps           ``make clock-tree``
+port registers from their mean (limit 30 ps)   20.7 ps SS, 20.5 ps TT, 20.6 ps FF          27.4, 21.5, 18.2 ps              ``make clock-tree``
+skew outside scheduled offsets (limit 80 ps)   48.7 ps SS, 43.3 ps TT, 42.0 ps FF          59.5, 45.9, 40.9 ps              ``make clock-tree``
+write clock advance (limit 100 ps)             91.5 ps SS, 72.2 ps TT, 62.0 ps FF          82.2, 68.5, 61.3 ps              ``make clock-tree``
+cells                                          34,421 synthesized, 38,681 placed           34,421, 37,428                   ``signoff run``
                                                without fill
-standard-cell area                             6,164.7 um2, 59.0% of the core with taps    6,000.1 um2, 57.8%               ``signoff run``
+standard-cell area                             6,146.5 um2, 58.9% of the core with taps    6,000.1 um2, 57.8%               ``signoff run``
                                                and macros
 =============================================  ==========================================  ===============================  ======================
 
 The clock arrival that sign-off measures at the registers, which the port budgets count from, is
-302.8 ps (SS), 229.8 ps (TT) and 189.8 ps (FF) for ``clk_core``, 157.9, 116.4 and 93.4 ps for
-``clk_ring``, and 325.8, 245.2 and 200.6 ps for ``scan_clk`` (run full-8).
+300.8 ps (SS), 228.0 ps (TT) and 188.2 ps (FF) for ``clk_core``, 158.5, 116.8 and 93.7 ps for
+``clk_ring``, and 323.8, 243.5 and 199.1 ps for ``scan_clk`` (run full-10).
 
-The port registers spread 39.0 ps at SS around their own mean, against the 30 ps that Grapefruit-TGE
-Specification, section Clock tree, allows. Sign-off's port budget and skew checks pass with them,
-since the budgets count from the measured arrival. The late ones are ungated registers on late
-leaves in the return and read stages (``u_back.u_read.output_valid`` 39.0 ps after the mean, the
-slot read and release pointers and ``u_back.u_read.next_line`` about 30 ps after it), so the
-ready inputs and the tile valid output see up to 39 ps less margin at SS than the mean suggests.
+The port registers spread 20.7 ps at SS around their own mean, within the 30 ps that Grapefruit-TGE
+Specification, section Clock tree, allows. The first release 1.1 build (run full-8) missed it at
+39.0 ps, with ungated registers of the return and read stages late; release 1.1 balances the
+ungated registers' tree against the gated registers.
 
-Hold buffers of the final database, by mode and corner (``make hold-buffers``, run full-8). A
+Hold buffers of the final database, by mode and corner (``make hold-buffers``, run full-10). A
 buffer is counted as needed where the hold slack through it is smaller than its own delay, an
 estimate that leaves out the change of its neighbours' loads. Release 1.0 had 1,770 buffers
 (129.0 um2, 2.15%), of which 0.88% (func) and 1.33% (shift) were needed at FF.
@@ -494,10 +493,10 @@ estimate that leaves out the change of its neighbours' loads. Release 1.0 had 1,
 ======  =====  ============  ==========  =======  ======  =================  ============
 Corner  Mode   Hold buffers  Area (um2)  Share    Needed  Needed area (um2)  Needed share
 ======  =====  ============  ==========  =======  ======  =================  ============
-SS      func   1,852         135.0       2.19%    2       0.1                0.00%
-SS      shift  1,852         135.0       2.19%    2       0.1                0.00%
-FF      func   1,852         135.0       2.19%    381     27.8               0.45%
-FF      shift  1,852         135.0       2.19%    375     27.3               0.44%
+SS      func   1,602         116.8       1.90%    1       0.1                0.00%
+SS      shift  1,602         116.8       1.90%    24      1.7                0.03%
+FF      func   1,602         116.8       1.90%    417     30.4               0.49%
+FF      shift  1,602         116.8       1.90%    587     42.8               0.70%
 ======  =====  ============  ==========  =======  ======  =================  ============
 
 Limitations and open items

@@ -705,10 +705,10 @@ registers on port paths to that window. Most of them sit in one band along the n
 the registers that the ready inputs and the return port reach lie deeper in the block. Port
 registers are not moved between leaves of the tree: such a move, to leaves that arrive near the
 mean, was withdrawn after run full-2, because it put registers from behind clock gates onto other
-gates' leaves and changed their enables. Only whole gated branches are balanced (below).
-``make clock-tree`` measures the window, and release 1.1 misses it: 39.0 ps at SS, 34.0 ps at TT
-and 31.4 ps at FF (run full-8), from ungated registers on late leaves of the return and read
-stages.
+gates' leaves and changed their enables. Only whole branches are balanced: the ungated register
+tree and the gated branches (below). ``make clock-tree`` measures the window: @WINDOW@ in release 1.1 (run full-10). The first build of release 1.1 (run
+full-8) missed it at 39.0, 34.0 and 31.4 ps, from ungated registers of the return and read stages
+that the ungated tree brought late.
 
 The clock muxes are placed at their clock pins. A BUFx16f_ASAP7_75t_SL (``core_clock_root``) at
 the output of the ``clk_core`` mux drives the root, because the AO22 mux alone gives a slow edge
@@ -720,12 +720,23 @@ over the clock transition limit. These 16 gates are left off the tree while it i
 then hung on the tree buffer output whose arrival, with the gate delay, puts the macro pin at the
 wanted time.
 
-The tree builder balances a gated branch against the free ones only coarsely. After the macro gates
-are hung, every other clock gate whose registers arrive more than 25 ps from the register mean is
-hung again on the tree buffer output that brings them to it: first on the placement estimate, then
-in a session of its own on global-route parasitics of the built tree, where a long wire below a
-gate shows. In run full-7 the tile output registers arrived 43 ps after the mean on the routed
-layout, while the estimate had them within 25 ps.
+The tree builder gives the 613 ungated registers a tree of their own and delays its root with a
+chain of buffers to the arrival of the clock gates' pins, not of the registers behind the gates. In
+run full-8 the ungated registers then arrived 10 to 40 ps after the register mean at SS (23 ps on
+average), and the port registers among them up to 39 ps after the mean of the port registers.
+When the mean of the ungated registers lies more than 10 ps from that of the gated ones, the highest
+buffer that drives ungated registers alone is hung again, by its input, on the tree buffer output
+that brings the two means together; taps in its own subtree are left out. In run full-10 the
+estimate after the tree read 8.6 ps and left the buffer in place, and the global-route parasitics
+read 16.6 ps, after which the buffer was hung from the last net of the delay chain on a net of the
+tree's first level (flow logs of the tree and balance steps).
+
+The tree builder also balances a gated branch against the free ones only coarsely. After the macro
+gates are hung, every other clock gate whose registers arrive more than 25 ps from the register mean
+is hung again on the tree buffer output that brings them to it. Both steps run first on the
+placement estimate, then in a session of its own on global-route parasitics of the built tree, where
+a long wire below a gate shows. In run full-7 the tile output registers arrived 43 ps after the mean
+on the routed layout, while the estimate had them within 25 ps.
 
 Scheduled offsets stay within 100 ps either way and are not applied to port registers.
 

@@ -30,6 +30,11 @@ full-6        depth 6              sign-off pass   +1.9    0        +1.0      0 
 full-7        depth 6              sign-off        +2.0    0        +3.2      0          0      38,935  6,166.1       59.0%         `full-7 <full_7.rst>`_
 trial-12      depth 6              sign-off        +2.6    0        +2.6      0          0      38,929  6,164.7       59.0%         `full-8 <full_8.rst>`_
 full-8        depth 6              sign-off pass   +2.6    0        +2.6      0          0      38,929  6,164.7       59.0%         `full-8 <full_8.rst>`_
+trial-13      depth 6              route, stopped  n/a     n/a      n/a       n/a        n/a    n/a     not recorded  not recorded  `full-10 <full_10.rst>`_
+trial-14      depth 6              sign-off        +2.7    0        +2.5      0          0      38,688  6,147.6       58.9%         `full-10 <full_10.rst>`_
+trial-15      depth 6              ECO and finish  +3.3    0        +1.8      0          0      38,681  6,146.5       58.9%         `full-10 <full_10.rst>`_
+full-9        depth 6              sign-off, cut   n/a     n/a      n/a       0          0      n/a     not recorded  not recorded  `full-10 <full_10.rst>`_
+full-10       depth 6              sign-off pass   +3.3    0        +1.8      0          0      38,681  6,146.5       58.9%         `full-10 <full_10.rst>`_
 ============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in
@@ -38,8 +43,13 @@ The ECO trials on the full-4 database are in `ECO trials <eco_trials.rst>`_, and
 the router stop of full-4 in `DRT-1231 <drt_1231.rst>`_. Trial eco-3 ran the ECO and every later
 stage on the routed database of full-5. Run full-6 is the release 1.0 build, and reproduced eco-3's
 final database byte for byte. Run full-7 was the first build with the transition limits, and
-trial-12 the build of the release 1.1 flow; run full-8 is the release 1.1 build, which took
-trial-12's stage outputs by content and ran the views, sign-off and own checks. Further mutant draws
-on release 1.0 and DRC window draws on release 1.1 are in `review draws <review_draws.rst>`_.
+trial-12 the build of the release 1.1 flow; run full-8, the first release 1.1 build, took
+trial-12's stage outputs by content and ran the views, sign-off and own checks, and missed the port
+register window. Trials 13 to 15 balanced the ungated register tree and mended a slew repair of the
+ECO. Run full-9 built the result from a clean checkout and was cut off by the loss of its machine
+during sign-off, and run full-10 is the release 1.1 build, every stage from a clean checkout on a
+new machine. Trial-15's sign-off figures are from sign-off's electrical and slack checks alone, and
+its final database is full-9's and full-10's, byte for byte. Further mutant draws on release 1.0 and
+DRC window draws on both release 1.1 builds are in `review draws <review_draws.rst>`_.
 Runs full-2 onward are sign-off figures after both ECO passes (setup at SS, hold the worst of both
 modes at FF). full-2 failed equivalence, see its record.
