@@ -36,7 +36,7 @@ drc-review:
 	bash scripts/drc_review.sh $(drc_seeds)
 
 # the platform's deck on the windows that those draws did not reach, judged against the rules that mark in the draws
-drc_windows = none
+drc_windows = 0,0 7,4 7,5 8,6 11,4 11,6 14,0 14,4 15,0 16,0 16,1 17,1 17,2 17,3 17,6 17,7 17,8
 drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --gds build/tge/final/tge.gds --out build/signoff/drc_windows \
 		--reference $(addprefix build/signoff/drc_seed_,$(drc_seeds)) -- $(drc_windows)
