@@ -3,9 +3,9 @@ Mutant draws on release 1.0 and DRC window draws on release 1.1
 
 Sign-off draws 30 mutants over all modules, 20 more in control logic, and 36 of the die's 162 DRC
 windows. The draw follows a seed, 0 unless ``--seed`` gives another, and releases 1.0 (run full-6)
-and 1.1 (run full-8) were judged on seed 0 alone. This record gives further mutant draws on release
-1.0 and the testbench changes that followed from them, and further DRC window draws on release 1.1
-with the seed list of ``make drc-review``. Every run used 4 cores.
+and 1.1 (runs full-8 and full-10) were signed off on seed 0 alone. This record gives further mutant
+draws on release 1.0 and the testbench changes that followed from them, and further DRC window draws
+on both release 1.1 builds with the seed list of ``make drc-review``. Every run used 4 cores.
 
 Mutants
 -------
@@ -101,32 +101,57 @@ Mutant 101 of seed 0 is known from run full-6. Only the return port unit testben
 DRC windows on release 1.1
 --------------------------
 
-The die is cut into 18 x 9 windows of 9.6 um, and each sign-off run draws 36 of them. Seeds 1 to
-45 were run on the GDS of trial-12, which is the release 1.1 GDS of run full-8 (the same sha256),
-with::
+The die is cut into 18 x 9 windows of 9.6 um, and each sign-off run draws 36 of them; sign-off
+judges only the rules that stock blocks do not break. The review runs further seeds of sign-off's
+DRC alone on the release build, outside ``make signoff``::
 
-   make drc-review        # scripts/drc_review.sh with the seeds of the Makefile
+   make drc-review        # scripts/drc_review.sh: signoff run --only drc --seed N, seeds 1 to 45
+   make drc-windows       # scripts/drc_windows.py on the windows that no draw reached
 
-Seeds 1 to 30 ran as one review run, 31 to 45 as part of a second one whose seeds 46 to 60 were
-stopped at the end of the session. scripts/drc_review.sh identifies each drawn window as the square
-that holds most of the small shapes of its cut; on seed 0 of run full-8 the centre of the small
-shapes' bounding box gave the same 36 squares.
+scripts/drc_review.sh names each drawn window by the middle of the small shapes of its cut (the
+midpoint of their 5th and 95th percentiles), and fails while any window is undrawn. The draw is not
+uniform: with 36 of 162 windows drawn evenly, 46 draws would leave about 0.002 windows undrawn, but
+the windows over the register files, along the east edge and in the empty corners come up rarely.
+A draw of every window was not reached with sign-off's deck, so ``make drc-windows`` stands in for
+the rest: it cuts each such window flat from the GDS as sign-off does (every shape touching the
+10 um window kept whole), adds the tap cells within the 30 um latch-up reach, runs the platform's
+KLayout deck on it, and fails on any marker inside the window's square of a rule that did not also
+mark in sign-off's passed reference draws. It is not sign-off, and these windows stay open for
+sign-off's deck.
+
+Release 1.1, run full-10
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 1 to 45 ran on the final GDS and database of run full-10, three draws at a time on 4 cores
+each (about 6.5 minutes a draw). The output of both targets is kept in
+`drc_review_full_10.txt <drc_review_full_10.txt>`_.
 
 =========================  =================================================================
 Draws                      Result
 =========================  =================================================================
-seed 0 (run full-8)        36 windows, 0 markers
-seeds 1 to 45              36 windows each, 0 markers in every draw (48,667 to 54,179 markers
-                           a draw in the 15 stock rules, which are not judged)
-windows drawn              144 of 162 at least once, seeds 0 to 45 together
-windows never drawn        18: 0,0; 7,4; 7,5; 7,6; 8,6; 11,4; 11,6; 14,0; 14,4; 15,0; 16,0;
-                           16,1; 17,1; 17,2; 17,3; 17,6; 17,7; 17,8 (column, row from the
-                           south-west corner)
+seed 0 (the release run)   36 windows, 0 markers (51,957 in the 15 stock rules)
+seeds 1 to 45              36 windows each, 0 markers in every draw (48,633 to 54,206 markers
+                           a draw in the stock rules, which are not judged)
+windows drawn              145 of 162 at least once, seeds 0 to 45 together
+windows never drawn        17: 0,0; 7,4; 7,5; 8,6; 11,4; 11,6; 14,0; 14,4; 15,0; 16,0; 16,1;
+                           17,1; 17,2; 17,3; 17,6; 17,7; 17,8 (column, row from the south-west
+                           corner)
+``make drc-windows``       the 17 windows above: each PASS, 0 markers of judged rules; in their
+                           squares only via and metal rules that mark in the reference draws
+                           (mostly the AUX via rules over the power grid)
 =========================  =================================================================
 
-The draw is not uniform: with 36 of 162 windows drawn evenly, 46 draws would leave about 0.002
-windows undrawn. The windows that no draw reached lie over the register files (columns 7, 8, 11
-and 14 in rows 4 to 6), along the east edge (column 17) and in the empty south-east and
-south-west corners, and windows of the same kind (8,5, 13,0, 17,5) first appeared only among
-seeds 31 to 45. The review did not reach every window, so DRC of those 18 windows is not shown by
-sign-off's deck on this build.
+``make drc-review`` therefore ends in ``FAIL windows never drawn`` on this build, which is the
+open item: the DRC of 17 windows is shown by the platform's deck through ``make drc-windows``, not
+by sign-off's. Window 11,1, which seed 0 drew, also passes ``make drc-windows``.
+
+Run full-8
+~~~~~~~~~~
+
+On the GDS of run full-8, the first release 1.1 build, seeds 1 to 48 ran with the same result, 0
+markers in every draw. Its first record named windows by the square with most small shapes, which
+named window 7,6 over a register file as 6,6 on seeds 2 and 4, and gave 144 of 162 windows for
+seeds 0 to 45; with the middle of the small shapes, seeds 0 to 48 drew 146 of them. Of the 17
+windows that were undrawn when ``make drc-windows`` was written, it passed every one; on window
+11,1 its markers in the square equalled sign-off's, and a 10 nm M5 sliver added to window 17,8
+failed it (M5.W.1).
