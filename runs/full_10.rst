@@ -110,11 +110,12 @@ Hold after the ECO
 Each mode's second round reads the first round's repairs on freshly extracted wires. In func it
 read hold +3.16 ps where the first round's session had read +3.1 ps, and sign-off read +3.16 ps
 at FF. In shift it read +3.72 ps where the first round's session had read +3.1 ps, and sign-off read
-+1.77 ps at FF, on ``rd_data[8]`` into ``u_back.u_return.g_port[0].data[8]``. The 1.95 ps between
-the ECO and sign-off in shift lie at the ports: the ECO times the ``scan_clk`` ports against the
-clock arrival of its own pick among the registers (``u_front.u_scheduler.order[117]``, at FF as at
-SS), where sign-off counts the port budgets from another register's arrival, which check-views reads
-as ``u_front.u_desc_port.port_data[19]`` at FF. The margin that remains at sign-off is +1.77 ps
++1.77 ps at FF, on ``rd_data[8]`` into ``u_back.u_return.g_port[0].data[8]``. The ECO times the
+``scan_clk`` ports against the clock arrival of its own pick among the registers
+(``u_front.u_scheduler.order[117]``, at FF as at SS), where sign-off counts the port budgets from
+another register's arrival (check-views reads ``u_front.u_desc_port.port_data[19]`` at FF). The
+1.95 ps between the ECO and sign-off in shift may lie there; the path was not timed in an ECO
+session to show it. The margin that remains at sign-off is +1.77 ps
 in shift and +3.16 ps in func (full-8: +2.6 and +3.2 ps).
 
 Of the 1,602 hold buffers of the final database, the ECO inserted 56 (5 in func, 51 in shift), and

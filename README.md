@@ -12,7 +12,7 @@ register ring. The block is implemented flat in ASAP7 at 1.125 GHz (888.8 ps) as
 
 ![Floorplan of the final database](doc/layout.png)
 
-The picture is drawn from the final database of run full-8 (release 1.1) by `make layout-picture`
+The picture is drawn from the final database of run full-10 (release 1.1) by `make layout-picture`
 (scripts/layout_picture.py). It shows the eight register files with their pin edges (read data pins
 in red), the placed standard cells coloured by unit, and the north and west pin bands, without fill
 and power straps. Descriptors enter at the north-west and feed the address generators and the
@@ -24,52 +24,59 @@ stage and the register files, and tiles leave at the north-east.
 | release | commit | run | build | sign-off | project's own checks |
 |---|---|---|---|---|---|
 | 1.0 | a12d6a2 | full-6 | `make signoff FLOW_THREADS=11 SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`, every stage from a clean checkout | SIGNOFF PASS, 28 passed | all passed |
-| 1.1 | 55b973f | full-8 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11` (`make signoff` with `--record`, then `signoff run --release`) from a clean checkout, stage outputs taken by content from trial-12 | `--record`: SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 29 passed (the record compared); pending empty | all but one: port registers from their mean 39.0 ps at SS (limit 30) |
+| 1.1 | 9bd9a2a | full-10 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-10` (`make signoff` with `--record`, then `signoff run --release`), every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed (the record compared); pending empty | all passed |
 
 Release 1.1 carries transition limits of 160 ps on data pins and 80 ps on clock pins in both
 modes' constraints, built to in every stage and held by sign-off's electrical check and
 `make clock-slew`; hand-off Liberty views with the derates, a late and an early view per mode and
 corner, checked one-sided against a derated reference timer; an ECO in two rounds a mode, whose
-second round reads the first one's repairs on freshly extracted wires; and clock gates whose
-registers arrive more than 25 ps from the register mean hung again on the placement estimate and
-on global-route parasitics. Run full-7 ([runs/full_7.rst](runs/full_7.rst)) was the first build of
-the transition limits, and its misses led to the last two changes and to a corrected reset bench;
-trial-12 and full-8 are recorded in [runs/full_8.rst](runs/full_8.rst).
+second round reads the first one's repairs on freshly extracted wires; clock gates whose registers
+arrive more than 25 ps from the register mean, and the tree of the ungated registers when its mean
+lies more than 10 ps from the gated registers' mean, hung again on the placement estimate and on
+global-route parasitics; and an ECO slew repair that buffers a net of one load group at its driver.
+
+The first release 1.1 build, run full-8 from commit 55b973f, passed sign-off but missed the port
+register window of the specification (39.0 ps at SS against 30 ps), because the tree builder
+delayed the ungated registers' own tree to the clock gates' pins rather than to the registers
+behind them. Release 1.1 is now commit 9bd9a2a and run full-10; 55b973f is superseded. Run full-7
+([runs/full_7.rst](runs/full_7.rst)) was the first build of the transition limits, trial-12 and
+full-8 are recorded in [runs/full_8.rst](runs/full_8.rst), and trials 13 to 15, full-9 and full-10
+in [runs/full_10.rst](runs/full_10.rst).
 
 ## Targets and results
 
-Release 1.1 figures are from run full-8 and release 1.0 figures from run full-6. Setup and hold
+Release 1.1 figures are from run full-10 and release 1.0 figures from run full-6. Setup and hold
 are sign-off's, with extracted parasitics, 5% OCV and the specified uncertainty.
 
-| target | specification | release 1.1 (full-8) | release 1.0 (full-6) | source | status in 1.1 |
+| target | specification | release 1.1 (full-10) | release 1.0 (full-6) | source | status in 1.1 |
 |---|---|---|---|---|---|
-| clk_core period, setup | 888.8 ps | WNS +2.6 ps at SS, +140.4 ps at TT, +210.7 ps at FF | +1.9, +150.7, +218.2 ps | sign-off slack | met |
-| hold, func | 0 ps at SS, TT and FF | +20.8 ps at SS, +10.2 ps at TT, +3.2 ps at FF | +17.4, +8.7, +3.3 ps | sign-off slack | met |
-| hold, shift | 0 ps at SS, TT and FF | +20.8 ps at SS, +10.2 ps at TT, +2.6 ps at FF | +17.4, +8.7, +1.0 ps | sign-off slack | met |
-| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +467.9 ps at SS (on the reset pins), +579.6 ps at TT, +638.1 ps at FF | +463.4, +575.1, +635.0 ps | sign-off slack | met |
+| clk_core period, setup | 888.8 ps | WNS +3.3 ps at SS, +140.8 ps at TT, +210.4 ps at FF | +1.9, +150.7, +218.2 ps | sign-off slack | met |
+| hold, func | 0 ps at SS, TT and FF | +18.1 ps at SS, +10.3 ps at TT, +3.2 ps at FF | +17.4, +8.7, +3.3 ps | sign-off slack | met |
+| hold, shift | 0 ps at SS, TT and FF | +18.1 ps at SS, +10.3 ps at TT, +1.8 ps at FF | +17.4, +8.7, +1.0 ps | sign-off slack | met |
+| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +470.3 ps at SS (on the reset pins), +581.5 ps at TT, +641.0 ps at FF | +463.4, +575.1, +635.0 ps | sign-off slack | met |
 | throughput, requests | 990 per 1000 cycles | 1000 | 1000 | `+test=workload` | met |
 | throughput, output lines | 990 per 1000 cycles | 994 | 994 | `+test=workload` | met |
-| data transition | 160 ps (specification, section Transition limits) | worst 143.5 ps at SS, 134.8 ps at FF; 0 pins over | no limit; 270.7 ps at SS, 277.5 ps at FF | sign-off electrical, `make transitions` | met |
-| clock transition | 80 ps at every clock pin | worst 59.5 ps at SS, 0 of 11,382 pins over | no limit; 88.2 ps at the register files | `make clock-slew` | met |
-| clk_core insertion delay | at most 350 ps | 340.1 ps SS, 263.1 ps TT, 221.3 ps FF | 337.8, 258.1, 214.6 ps | `make clock-tree` | met |
-| skew outside scheduled offsets | at most 80 ps | 66.4 ps SS, 56.7 ps TT, 52.5 ps FF | 59.5, 45.9, 40.9 ps | `make clock-tree` | met |
-| scheduled offsets | within 100 ps, none at port registers | write clocks -89.1 ps SS, -69.9 ps TT, -59.7 ps FF | -82.2, -68.5, -61.3 ps | runs/offsets.txt, `make offsets` | met |
-| north-edge port registers from their mean | within 30 ps | 39.0 ps SS, 34.0 ps TT, 31.4 ps FF | 27.4, 21.5, 18.2 ps | `make clock-tree` | **missed** |
-| hold buffers | under 8% of standard-cell area | 2.19% inserted; 0.45% (func) and 0.44% (shift) needed at FF | 2.15%; 0.88% and 1.33% | `make hold-buffers` | met |
-| SLVT share | at most 32% of cells | 9.54% | 10.03% | `make cell-mix` | met |
-| static IR drop | at most 3% per rail | 2.67% (18.7 mV), bumps at 40 um | 2.41% | sign-off ir | met |
+| data transition | 160 ps (specification, section Transition limits) | worst 141.5 ps at SS, 137.8 ps at FF; 0 pins over | no limit; 270.7 ps at SS, 277.5 ps at FF | sign-off electrical, `make transitions` | met |
+| clock transition | 80 ps at every clock pin | worst 61.2 ps at SS, 0 of 11,382 pins over | no limit; 88.2 ps at the register files | `make clock-slew` | met |
+| clk_core insertion delay | at most 350 ps | 320.5 ps SS, 248.6 ps TT, 209.4 ps FF | 337.8, 258.1, 214.6 ps | `make clock-tree` | met |
+| skew outside scheduled offsets | at most 80 ps | 48.7 ps SS, 43.3 ps TT, 42.0 ps FF | 59.5, 45.9, 40.9 ps | `make clock-tree` | met |
+| scheduled offsets | within 100 ps, none at port registers | write clocks -91.5 ps SS, -72.2 ps TT, -62.0 ps FF | -82.2, -68.5, -61.3 ps | runs/offsets.txt, `make offsets` | met |
+| north-edge port registers from their mean | within 30 ps | 20.7 ps SS, 20.5 ps TT, 20.6 ps FF | 27.4, 21.5, 18.2 ps | `make clock-tree` | met |
+| hold buffers | under 8% of standard-cell area | 1.90% inserted; 0.49% (func) and 0.70% (shift) needed at FF | 2.15%; 0.88% and 1.33% | `make hold-buffers` | met |
+| SLVT share | at most 32% of cells | 9.50% | 10.03% | `make cell-mix` | met |
+| static IR drop | at most 3% per rail | 2.56% (17.9 mV), bumps at 40 um | 2.41% | sign-off ir | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner and mode | met | sign-off electrical | met |
-| DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7) | clean | sign-off | met |
+| DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7; DRC on sign-off's 36 windows, see Release 1.1) | clean | sign-off | met |
 | equivalence, RTL match, crossings, structure | pass | pass | pass | sign-off | met |
 | gate-level simulation | pass | 22 of 22 runs on both netlists | 22 of 22 | sign-off gatesim | met |
 | mutants | 85% of all, 70% of control | 100% (30 of 30), 95% (19 of 20) | 100%, 95% | sign-off mutants | met |
 | scan shift through every chain | pass | 8 chains, 8,355 flops, 0 mismatches | the same | `make scan-sim` | met |
 | four-state reset simulation | no unknown control output | RTL, synthesized and final netlists pass | pass | `make reset-sim`, `reset-sim-final` | met |
 | shift-mode hold exception | proved | 7 first stages, SE held at 1, D ignored | the same | `make shift-exception` | met |
-| timing views | never more optimistic than the derated timer | 0 optimistic arcs; at most 8.9 ps pessimistic (bound 15, derived in the integration notes) | optimistic by up to 57 ps | `make check-views` | met |
+| timing views | never more optimistic than the derated timer | 0 optimistic arcs; at most 8.8 ps pessimistic (bound 15, derived in the integration notes) | optimistic by up to 57 ps | `make check-views` | met |
 | outline | at most 14,930 um2 | 172.80 x 86.40 um, 14,929.9 um2 | the same | sign-off goals | met |
-| utilization at start | 54% | 54.5% at floorplan; 59.0% routed (cells, taps and macros over the core) | 57.8% routed | check-floorplan, sign-off placement | met |
-| size | about 34,400 synthesized cells | 34,421 synthesized, 38,929 placed without fill, 6,164.7 um2 | 34,421, 37,428, 6,000.1 um2 | sign-off size and placement | met |
+| utilization at start | 54% | 54.5% at floorplan; 58.9% routed (cells, taps and macros over the core) | 57.8% routed | check-floorplan, sign-off placement | met |
+| size | about 34,400 synthesized cells | 34,421 synthesized, 38,681 placed without fill, 6,146.5 um2 | 34,421, 37,428, 6,000.1 um2 | sign-off size and placement | met |
 
 Hold-buffer area of the final database, by mode and corner (`make hold-buffers`). A buffer counts
 as needed where the hold slack through it is smaller than its own delay, so that the path would
@@ -77,10 +84,10 @@ miss without it. This is an estimate, since removing one buffer also changes its
 
 | release | corner | mode | hold buffers | area (um2) | share | needed | needed area (um2) | needed share |
 |---|---|---|---|---|---|---|---|---|
-| 1.1 | SS | func | 1,852 | 135.0 | 2.19% | 2 | 0.1 | 0.00% |
-| 1.1 | SS | shift | 1,852 | 135.0 | 2.19% | 2 | 0.1 | 0.00% |
-| 1.1 | FF | func | 1,852 | 135.0 | 2.19% | 381 | 27.8 | 0.45% |
-| 1.1 | FF | shift | 1,852 | 135.0 | 2.19% | 375 | 27.3 | 0.44% |
+| 1.1 | SS | func | 1,602 | 116.8 | 1.90% | 1 | 0.1 | 0.00% |
+| 1.1 | SS | shift | 1,602 | 116.8 | 1.90% | 24 | 1.7 | 0.03% |
+| 1.1 | FF | func | 1,602 | 116.8 | 1.90% | 417 | 30.4 | 0.49% |
+| 1.1 | FF | shift | 1,602 | 116.8 | 1.90% | 587 | 42.8 | 0.70% |
 | 1.0 | SS | func | 1,770 | 129.0 | 2.15% | 10 | 0.7 | 0.01% |
 | 1.0 | SS | shift | 1,770 | 129.0 | 2.15% | 11 | 0.8 | 0.01% |
 | 1.0 | FF | func | 1,770 | 129.0 | 2.15% | 723 | 52.7 | 0.88% |
@@ -89,53 +96,46 @@ miss without it. This is an estimate, since removing one buffer also changes its
 Sign-off power on the workload is 75.2 mW in release 1.1, of which 59.9 mW is the register files'
 Liberty internal power and the specified 2 mW each. Figures that rest on the register file's
 typical-only timing view (macro paths and the write offset) are estimates. Every run is recorded
-in [runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-8.
+in [runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-10.
 
 ## Release 1.1
 
-Release 1.1 is commit 55b973f. Run full-8 is one `make release FLOW_THREADS=11 SIGNOFF_CORES=11
-RUN_NAME=full-8` from a clean checkout of that commit: `make signoff` with `--record`, which
-writes the views, the whole sign-off run and the own checks, and then the whole sign-off run again
-with `--release`, which compares the figures with that record. The sign-off command refuses the two
-flags in one run. Its build folder was seeded with the stage
-outputs of trial-12, which ran the same flow from a checkout whose stage inputs (RTL, constraints,
-flow scripts and settings) are byte-identical to the commit's, so make reran no stage: synthesis
-to GDS are trial-12's, and the views, the whole sign-off run and every own check ran in full-8.
-The stages of this flow repeat exactly at a fixed thread count (run full-6 reproduced trial
-eco-3's final database byte for byte), but a build of 55b973f from an empty folder was not run.
-The commits after 55b973f change the README, doc/ and runs/, the list of review seeds of
-`make drc-review`, and check-views' pessimism bound, from 10 ps to the 15 ps that the integration
-notes derive from run full-8's transitions at the pins (34.8 ps at SS, where the 10 ps came from
-run full-6's 24.8 ps). The release views met both: check-views passed in full-8 at 10 ps and again
-on the same build at 15 ps, at most 8.9 ps pessimistic.
+Release 1.1 is commit 9bd9a2a. Run full-10 is one `make release FLOW_THREADS=11 SIGNOFF_CORES=11
+RUN_NAME=full-10` from a clean checkout of that commit, every stage from an empty build folder:
+`make signoff` with `--record`, which writes the views, the whole sign-off run and the own checks,
+and then the whole sign-off run again with `--release`, which compares the figures with that
+record. The sign-off command refuses the two flags in one run. The final database of full-10 is
+byte-identical to those of trial-15 and run full-9 (an earlier build of 7d3e82e, cut off during
+sign-off when its machine was replaced), so the flow repeats across machines at 11 threads. The
+commits after 9bd9a2a change the README, doc/ and runs/, runs/signoff.csv (the record of full-10),
+doc/layout.png, and the review target `make drc-windows` (its window list and a path fix in
+scripts/drc_windows.py); no stage input.
 
-- Signed off: `signoff run --record` printed `SIGNOFF PASS tge: 28 passed` and `signoff run
-  --release` printed `SIGNOFF PASS tge: 29 passed`, the record check included, in both modes at SS,
-  TT and FF, with signoff/pending empty at the time. The port register miss below has since been
-  listed there under the project's own key `own:clock-tree:port_window`. Not applicable there: frozen views, antenna (no ASAP7
-  rules), rebuilt views, levels (one flat level) and faults.
-- The project's own checks passed on the same build but for one: the hand-off views and their
-  check, the cell mix, the hold-buffer table, the clock slew, the offset table against
-  runs/offsets.txt, the shift-mode exception, the scan shift through all eight chains, the
-  four-state reset simulation on the RTL, synthesized and final netlists, and the return port
-  simulation with its mutant.
-- Missed: `make clock-tree` holds the north-edge port registers to 30 ps of their own mean, and
-  they spread 39.0 ps at SS, 34.0 ps at TT and 31.4 ps at FF (release 1.0: 27.4 ps). Insertion
-  delay, skew and the write offset pass. The late ones are ungated registers on late leaves of
-  the tree in the return and read stages (`u_back.u_read.output_valid` +39.0 ps,
-  `u_back.u_slots.read_pointer[*]` and `u_back.u_read.next_line[*]` +30 ps); sign-off's own port
-  budget and skew checks pass. The balancing of this release moves clock gates only; a move of
-  ungated port registers or of their leaf buffers on global-route parasitics was not built.
+- Signed off: `signoff run --record` printed `SIGNOFF PASS tge: 27 passed` and `signoff run
+  --release` printed `SIGNOFF PASS tge: 28 passed`, the record check included, in both modes at SS,
+  TT and FF, with signoff/pending empty. Not applicable there: lock (the clean checkout has no lock
+  to compare), frozen views, antenna (no ASAP7 rules), rebuilt views, levels (one flat level) and
+  faults.
+- The project's own checks all passed on the same build: the hand-off views and their check, the
+  clock tree (the port register window included), the cell mix, the hold-buffer table, the clock
+  slew, the offset table against runs/offsets.txt, the shift-mode exception, the scan shift through
+  all eight chains, the four-state reset simulation on the RTL, synthesized and final netlists, and
+  the return port simulation with its mutant.
 - Open: one mutant of sign-off's control draw survives (19 of 20 caught). It inverts the reset term
   of the return port's clock-gate enable (`rd_valid | reset` in rtl/tge_return.sv). It changes no
   port, and the sign-off bench may not reach inside the design, so the sign-off draw cannot see it.
   The return port's unit testbench sees it (`make return-sim-mutant`: 5,266 misses).
-- Thin figures: setup at SS is +2.6 ps, hold at FF +3.2 ps in func and +2.6 ps in shift.
-- DRC review, outside the release run: seeds 1 to 45 of sign-off's DRC on the release GDS found
-  0 markers, but drew only 144 of the 162 windows together with seed 0. The 18 never drawn lie
-  over the register files, along the east edge and in two empty corners, so their DRC is not
-  shown ([runs/review_draws.rst](runs/review_draws.rst)). The mutants over two more seeds are
-  recorded there too.
+- Thin figures: setup at SS is +3.3 ps, hold at FF +3.2 ps in func and +1.8 ps in shift. The ECO's
+  last shift round read +3.7 ps of hold where sign-off reads +1.8 ps, on an input port path
+  (`rd_data[8]` into the return port). The ECO times the `scan_clk` ports against the clock arrival
+  of its own choice of register, not sign-off's; that the 1.9 ps gap lies there is not shown
+  ([runs/full_10.rst](runs/full_10.rst)).
+- DRC review, outside the release run: seeds 1 to 45 of sign-off's DRC on the release GDS found 0
+  markers in every draw, but drew only 145 of the 162 windows together with seed 0. The 17 never
+  drawn lie over the register files, along the east edge and in the empty corners; the platform's
+  KLayout deck on each of them (`make drc-windows`) found no marker of a judged rule. That stand-in
+  is not sign-off, so the DRC of those 17 windows stays open for sign-off's deck
+  ([runs/review_draws.rst](runs/review_draws.rst), with the mutants over two more seeds).
 
 Release 1.0 (commit a12d6a2, run full-6) stays buildable from its commit. Its Liberty views carried
 no on-chip variation and were optimistic against the derated timer by up to 57 ps on input setup,
@@ -194,6 +194,7 @@ and the proof of the shift-mode exception on the placed database.
 | `make views`, `make check-views` | the hand-off views and their check |
 | `make clock-tree`, `make clock-slew`, `make transitions` | the clock-tree targets, the clock pin transitions against the SDC limit, and a census of input pin transitions |
 | `make drc-review` | sign-off's DRC on further window draws of the current build, outside `make signoff` |
+| `make drc-windows` | the platform's KLayout deck on the windows that no draw reached (`drc_windows` in the Makefile), judged against the rules that mark in the passed draws |
 | `make offsets`, `make offsets-update` | the offset table of the final database against runs/offsets.txt, and its replacement |
 | `make hold-buffers` | the hold-buffer table by mode and corner |
 | `make shift-exception` | the proof of the shift-mode hold exception on the final database |
@@ -202,3 +203,6 @@ and the proof of the shift-mode exception on the placed database.
 | `make reset-sim`, `make scan-sim`, `make return-sim` | the four-state reset, scan shift and return port simulations |
 
 The design is one level, so there is no flat timing across a hierarchy to check.
+
+The stream writer dates the GDS headers, so two builds of one database give GDS files with different
+checksums; `python3 scripts/gds_same.py A.gds B.gds` compares them with those dates set aside.
