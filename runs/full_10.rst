@@ -61,8 +61,9 @@ trial-15   The ECO's slew repair puts a single group's buffer beside the net's d
            the release commit.
 =========  =================================================================================
 
-The checkouts of trials 14 and 15 differed from the release commit only in comments of
-flow/gate_taps.tcl and flow/balance.tcl (trial-14) and in files that no stage reads.
+The checkouts of trials 14 and 15 differed from commit 7d3e82e only in comments of
+flow/gate_taps.tcl and flow/balance.tcl (trial-14) and in files that no stage reads; the release
+commit 9bd9a2a further corrects a comment of flow/eco.tcl.
 
 Run full-9
 ----------

@@ -1,5 +1,8 @@
-Trial-12 and run full-8 (release 1.1)
-=====================================
+Trial-12 and run full-8 (release 1.1, first build)
+==================================================
+
+Run full-8 was the first release 1.1 build. It missed the port register window, and run full-10
+(`full-10 <full_10.rst>`_) replaced it as the release 1.1 build.
 
 Trial-12 ran ``make signoff FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=trial-12`` on a checkout
 whose files equalled commit e063593 and its successors up to 55b973f in every stage input (the
