@@ -706,7 +706,8 @@ the registers that the ready inputs and the return port reach lie deeper in the 
 registers are not moved between leaves of the tree: such a move, to leaves that arrive near the
 mean, was withdrawn after run full-2, because it put registers from behind clock gates onto other
 gates' leaves and changed their enables. Only whole branches are balanced: the ungated register
-tree and the gated branches (below). ``make clock-tree`` measures the window: @WINDOW@ in release 1.1 (run full-10). The first build of release 1.1 (run
+tree and the gated branches (below). ``make clock-tree`` measures the window: 20.7 ps at SS,
+20.5 ps at TT and 20.6 ps at FF in release 1.1 (run full-10). The first build of release 1.1 (run
 full-8) missed it at 39.0, 34.0 and 31.4 ps, from ungated registers of the return and read stages
 that the ungated tree brought late.
 
