@@ -97,9 +97,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("windows", nargs="+")
     options = parser.parse_args()
-    # The deck writes its report relative to the GDS's folder, so a relative --out would name a folder that does not exist.
+    # The deck writes its report relative to the window GDS's folder, so a relative --out would name a folder that does not exist.
     options.out = options.out.resolve()
-    options.gds = options.gds.resolve()
     options.out.mkdir(parents=True, exist_ok=True)
 
     # stock rules as the sign-off's passed draws show them
