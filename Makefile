@@ -30,12 +30,12 @@ ci:
 
 .PHONY: help bench mutants early model ci
 
-# DRC on further window draws of the current build, outside make signoff
+# further DRC window draws
 drc_seeds = $(shell seq 1 45)
 drc-review:
 	bash scripts/drc_review.sh $(drc_seeds)
 
-# the platform's deck on the windows that those draws did not reach, judged against the rules that mark in the draws
+# platform deck on windows no draw reached
 drc_windows = 0,0 7,4 7,5 8,6 11,4 11,6 14,0 14,4 15,0 16,0 16,1 17,1 17,2 17,3 17,6 17,7 17,8
 drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --gds build/tge/final/tge.gds --out build/signoff/drc_windows \
@@ -43,9 +43,9 @@ drc-windows:
 
 .PHONY: drc-review drc-windows
 
-# whole sign-off: every stage to GDS, the hand-off views, the sign-off command, then the project's own checks
-# A miss in one of them does not stop the others. SIGNOFF_FLAGS=--record writes runs/signoff.csv, so the views and
-# their manifest are written before it, while the checkout is still as committed.
+# full sign-off
+# write the views and their manifest before the sign-off command, because SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv and the manifest must see the checkout as committed. a miss in one check does not stop the others.
 own_checks := check-views clock-tree cell-mix hold-buffers clock-slew offsets shift-exception scan-sim reset-sim reset-sim-final return-sim return-sim-mutant
 SIGNOFF_FLAGS ?=
 
@@ -58,9 +58,9 @@ signoff: finish
 
 .PHONY: signoff
 
-# release build: make signoff with its figures recorded in runs/signoff.csv, then the whole sign-off again with the
-# release bars, which compare the figures with that record. The sign-off command takes --release and --record only
-# in runs of their own.
+# release build
+# record the figures with make signoff first and compare them in a second run, because the sign-off command
+# takes --release and --record only in separate runs.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record || status=1; \

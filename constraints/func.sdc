@@ -16,11 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The register files have a typical view only, so they carry twice the derate.
+# register files carry twice the derate, because their view is typical only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Functional mode holds the clock muxes on clk_core and clk_ring and the scan flops and clock gates on their functional inputs.
+# functional mode
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -75,14 +75,17 @@ set_output_delay {*}$core -max 444.4 [get_ports {scan_out[1] scan_out[2] scan_ou
 set_output_delay {*}$core -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # resets
-# The reset pins are asynchronous and enter two-flop synchronizers of their own domain. The input delays only start their paths. The arrival is bounded to one core period instead, and hold does not apply.
+# reset arrival is bounded to one core period without a hold check, because each reset is asynchronous
+# and enters a two-flop synchronizer of its own domain.
+# the zero input delays only start the paths.
 set_input_delay {*}$core 0 [get_ports rst_core_n]
 set_input_delay {*}$ring 0 [get_ports rst_ring_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # clock domain crossings
-# clk_core and clk_ring are asynchronous. Every path between them ends in a synchronizer or in a register that a synchronized handshake qualifies, so it is bounded to one core period and has no hold check.
+# paths between the asynchronous clk_core and clk_ring are bounded to one core period without a hold check,
+# because each ends in a synchronizer or in a register that a synchronized handshake qualifies.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -11,11 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The register files have a typical view only, so they carry twice the derate.
+# register files carry twice the derate, because their view is typical only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Scan shift selects scan_clk at both clock muxes, the scan input of every flop and the test enable of every clock gate.
+# scan shift mode
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -37,12 +37,14 @@ set_output_delay {*}$scan -max 5000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
 # resets
-# The reset pins are asynchronous and enter two-flop synchronizers, as in func. Their input delay only starts the path, which the bound then covers.
+# reset arrival is bounded to one core period without a hold check, because each reset is asynchronous
+# and enters a two-flop synchronizer.
+# the zero input delay only starts the path.
 set_input_delay {*}$scan 0 [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # synchronizer first stages
-# In shift scan_en holds SE at 1, and the next state of every SDFH scan flop is then SI (its Liberty function), so the D pin of a synchronizer's first stage is never captured.
-# Its path crosses from one clock tree to the other, which scan_clk reaches about 100 ps apart, and it has no hold check in func either.
+# hold to a first stage D pin is cut, because with SE at 1 an SDFH captures SI (its Liberty function) and never D.
+# the path crosses between the two clock trees, which scan_clk reaches about 100 ps apart, and has no hold check in func either.
 set_false_path -hold -to [get_pins *first_stage*/D]

@@ -35,7 +35,7 @@ $(tge)/eco/tge.odb: $(tge)/stamps/eco.sha
 	done
 
 # final database, parasitics and GDS
-# The register file has no layout, so its empty cell is allowed in the stream.
+# GDS_ALLOW_EMPTY admits the register file, which has no layout.
 $(tge)/final/tge.odb: $(tge)/stamps/finish.sha
 	@mkdir -p $(@D)
 	$(openroad) -log $(@D)/finish.log flow/finish.tcl > /dev/null || { tail -30 $(@D)/finish.log; exit 1; }
@@ -50,9 +50,9 @@ $(tge)/final/tge.gds: $(tge)/final/tge.odb
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 
 # hand-off views
-# For each mode and corner a reference session times the final database with the constraints of sign-off, and then
-# a session of its own, with that one corner loaded, writes the late and the early Liberty view. The logs, the
-# reference figures and the constraints of each model stay in views_check for check-views.
+# per mode and corner, a reference session times the final database with the sign-off constraints before a
+# one-corner session writes the late and early Liberty views.
+# logs, reference figures and model constraints stay in views_check for check-views.
 view_libraries := $(foreach mode,func shift,$(foreach corner,$(corners),$(foreach side,late early,tge_$(mode)_$(corner)_$(side).lib)))
 
 $(tge)/views/tge.lef: $(tge)/stamps/views.sha
@@ -90,7 +90,6 @@ check-views: views
 .PHONY: check-views
 
 # own checks on the final layout, one session a corner
-# Each prints its PASS and FAIL lines and exits non-zero on a miss.
 clock-tree: finish
 	@status=0; for corner in $(corners); do \
 		TGE_CORNER=$$corner $(openroad) -log $(tge)/final/clock_tree_$$corner.log scripts/clock_tree.tcl > /dev/null || status=1; \
@@ -134,7 +133,7 @@ transitions: finish
 
 .PHONY: transitions
 
-# The offset table is regenerated in the build when the content of its inputs changes, and must match the committed one. Only make offsets-update replaces the committed table.
+# offset table, which must match the committed one that only make offsets-update replaces
 $(tge)/final/offsets.txt: $(tge)/stamps/offsets.sha
 	@for corner in $(corners); do \
 		rm -f $(@D)/offset_$$corner.txt; \

@@ -4,12 +4,8 @@ read_db $build/cts/tge.odb
 source flow/settings.tcl
 
 # gated branches on global-route parasitics
-# The placement estimate misses long clock wires below a gate. In run full-7 the gate of the tile output registers stood
-# 30 um west of nine of its ten registers, and the tree below it ran there and back, so that they arrived 43 ps after the
-# register mean on the routed layout while the estimate had them within 25 ps. The tree is therefore routed globally here
-# as the route stage will route it, and the ungated register tree and then the gated branches are balanced once more on
-# those parasitics. This runs in a session of its own: the estimator keeps the edited clock nets as invalid, and the
-# resizer stops on them (EST-0104). The macro clock gates keep their taps.
+# the tree is routed globally and balanced again, because the placement estimate misses long clock wires below a gate.
+# this runs in its own session, because the estimator keeps edited clock nets invalid and the resizer stops on them (EST-0104).
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -8,16 +8,16 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # scan enable tree
-# scan_en is held constant in both modes, so the resizer leaves its 7,000 loads on the port buffer unless the case analysis is lifted for this step.
-# The margin covers the routed wires, which put 30 SE pins over the 320 ps limit without one.
+# the case analysis is lifted for this step, or the resizer leaves the 7,000 scan_en loads on the port buffer.
+# the slew margin covers the routed wires, which would put SE pins over the limit.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # register file clock gates
-# Each macro clock pin is fed by its own clock gate, which is taken off the tree while it is built and hung on it afterwards at a chosen depth.
-# The gates are sized for the clock transition limit at SS. Into the 25 fF macro clock pin an ICGx1 gives a 390 ps edge, an ICGx4 up to 88 ps.
+# each macro clock gate is taken off the tree while it is built and hung on it afterwards at a chosen depth.
+# ICGx8DC meets the clock transition limit at SS into the 25 fF macro clock pin, where an ICGx4 gives up to 88 ps.
 set gates {write {} read {}}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# The tree builder clones every clock mux and gate that drives a long net, so each one is held in place while the tree is built.
+# clock muxes and gates are held in place, because the tree builder clones any that drives a long net.
 set held {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] || [string match *clock_mux* [$inst getName]]} {
@@ -64,7 +64,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# A strong buffer beside the core clock mux drives the long wire to the root of the tree, which the AO22x2 in the mux drives with a 130 ps edge.
+# a strong buffer beside the core clock mux drives the wire to the tree root, which the mux AO22x2 drives with a 130 ps edge.
 foreach inst [$block getInsts] {
     if {[string match *u_core_clock_mux* [$inst getName]] && [[$inst getMaster] getName] eq "AO22x2_ASAP7_75t_R"} {
         insert_buffer -net [[[$inst getFirstOutput] getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_SL \
@@ -91,7 +91,8 @@ proc macro_pin_arrival {gate} {
     }
 }
 
-# The read clock is hung level with the registers. The write clock is first hung level too, to measure how much macro input hold it lacks.
+# macro gates level with the registers
+# the write gates are hung level first only to measure the macro input hold they lack.
 set mean [register_mean]
 foreach gate [concat [dict get $gates read] [dict get $gates write]] {
     hang_gate $gate $mean 0.0
@@ -111,7 +112,7 @@ foreach gate [dict get $gates write] {
 }
 
 # scheduled write offset
-# The write clocks are advanced by the macro input hold still missing plus 10 ps, in steps of 10 ps and never beyond 90 ps.
+# the write clocks are advanced by the missing macro input hold plus 10 ps, in 10 ps steps up to 90 ps.
 set write_offset [expr {min(90, 10 * int(ceil((10 - $hold_slack) / 10)))}]
 if {$hold_slack >= 0} {
     set write_offset 0
@@ -126,9 +127,8 @@ foreach gate [dict get $gates write] {
 }
 
 # gated branches off the register mean
-# In run full-7 the ten tile output registers behind u_back.u_read.u_output_gate arrived 43 ps after the register mean at
-# SS on the routed layout, which broke the insertion delay, skew and port register limits. Every other gate of clk_core
-# was within 30 ps. Branches are balanced here on the placement estimate and again at global route.
+# branches are balanced on the placement estimate and again at global route, because a late gated branch
+# breaks the insertion delay, skew and port register limits.
 estimate_parasitics -placement
 balance_gated_branches 25 [concat [dict get $gates read] [dict get $gates write]] tree
 

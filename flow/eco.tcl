@@ -3,16 +3,16 @@ set mode $::env(TGE_MODE)
 set round $::env(TGE_ROUND)
 set pass ${mode}_$round
 
-# The routed database is mended for func first and then for shift, each with its own constraints, in two rounds a mode.
-# The second round reads the first one's repairs on freshly extracted wires and mends what they left.
+# func then shift, two rounds each
+# the second round reads the first round's repairs on freshly extracted wires.
 set input [dict get {func_1 route/tge.odb func_2 eco/func_1.odb shift_1 eco/func.odb shift_2 eco/shift_1.odb} $pass]
 set output [dict get {func_1 eco/func_1.odb func_2 eco/func.odb shift_1 eco/shift_1.odb shift_2 eco/tge.odb} $pass]
 set input $build/$input
 set output $build/$output
 
 # parasitics of the routed layout
-# Extraction runs in a session of its own, because it rewrites every wire of the database it reads and drops the router's patches.
-# The detailed router would then find violations at nearly every pin (over 900,000) and crash.
+# extraction runs in its own session, because it rewrites every wire and drops the router's patches.
+# the detailed router would then find violations at nearly every pin (over 900,000) and crash.
 set spef $build/eco/routed_$pass.spef
 exec openroad -no_init -exit -threads 1 -log $build/eco/extract_$pass.log << [join [list \
     "read_db $input" \
@@ -20,10 +20,9 @@ exec openroad -no_init -exit -threads 1 -log $build/eco/extract_$pass.log << [jo
     "write_spef $spef"] \n] >& /dev/null
 
 # port references
-# Sign-off loads one corner at a time, and the SDC helper then picks, for each clock, the register nearest that corner's mean arrival
-# as the ports' reference. With SS and FF loaded together it picks another one, which put port paths up to 5 ps off at FF (run full-5).
-# The picks are read here in a session a corner. Every port is timed against the SS pick, where setup binds, and the minimum delays
-# are shifted by the difference of the early arrivals of the two picks at FF, where hold binds.
+# the SDC helper's picks are read in one session a corner, as sign-off loads them, because with SS and FF together
+# it picks other reference registers and moves port paths by up to 5 ps at FF.
+# ports are timed against the SS pick, and minimum delays are shifted by the FF early-arrival difference of the two picks.
 foreach corner {SS FF} {
     set env(TGE_CORNER) $corner
     set env(TGE_DATABASE) $input
@@ -45,7 +44,7 @@ dict for {clock pick} $picks(SS) {
         $reference($clock) [expr {$hold_shift($clock) * 1e12}] [dict get $picks(FF) $clock pin]]
 }
 
-# An input's shift adds to its delay, an output's subtracts.
+# port delays on the picks, hold shift added on inputs and subtracted on outputs
 source /opt/signoff/sdc.tcl
 foreach direction {input output} {
     rename ::sta::set_${direction}_delay_cmd ::eco_set_${direction}_delay
@@ -65,6 +64,7 @@ foreach direction {input output} {
     }]
 }
 
+# routed database with extracted wires
 source flow/libraries.tcl
 read_db $input
 source flow/settings.tcl
@@ -79,10 +79,10 @@ report_worst_slack -min
 report_tns
 
 # scan_en views
-# scan_en is held constant in both modes, so slew is read, and later repaired, with the case analysis lifted.
-# Hold in shift is read and repaired with scan_en free as well. The library makes the hold check of a scan flop's D pin conditional on SE low,
-# and OpenSTA drops it under the case analysis, while sign-off times it in shift too (run full-4: 73 rd_data endpoints at -2.8 ps).
-# Paths from the scan_en port itself are not timed by sign-off in either mode, so they are cut while it is free.
+# slew is read and repaired with the case analysis on scan_en lifted, since both modes hold it constant.
+# hold in shift is read with scan_en free too, because OpenSTA drops the SE-low hold check of a scan flop's D pin
+# under the case analysis while sign-off times it.
+# paths from the scan_en port are cut while it is free, since sign-off times them in neither mode.
 set scan_enable [expr {$mode eq "func" ? 0 : 1}]
 set_false_path -from [get_ports scan_en]
 proc scan_enable_free {free} {
@@ -98,8 +98,7 @@ proc hold_view {free} {
     }
 }
 
-# slow pins
-# Every input pin outside the clock network within 10% of the slew limit, on the extracted wires.
+# data pins within 10% of the slew limit
 scan_enable_free 1
 set limit [sta::max_slew_check_limit]
 set slew_misses 0
@@ -116,11 +115,9 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
 }
 scan_enable_free 0
 
-# A routed database without misses passes through unchanged.
-# Hold is repaired to 3 ps at both corners. On extracted wires and with the sign-off picks, an ECO session read the same worst hold as
-# sign-off (run full-5, 5.00 ps). After a repair this session reads estimates instead: a launch register's net keeps its old extracted
-# wire to the loads that a new hold buffer took over, which put its clock-to-output about 2 ps late (trial eco-3). The second round
-# reads those repairs extracted.
+# misses on the routed layout
+# hold is repaired to 3 ps, because after a repair a launch register's net keeps its old extracted wire to the loads
+# that a new hold buffer took over, which reads its clock-to-output about 2 ps late.
 set hold_margin 3
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 hold_view 1
@@ -145,13 +142,10 @@ remove_fillers
 global_route -start_incremental
 
 # slew on signal nets
-# The resizer has no parasitics for a routed net and would judge it without its wires.
-# Instead, every net with a slow pin is rebuilt as a two-level tree: its loads are cut by halves, along the longer side of their box,
-# into groups of at most 24 pins, and each group gets a new buffer at its centre (a single group beside the driver, below).
-# All input pins outside the clock network are read, scan enable included (run full-4: a 119-pin net from a placement buffer read 205 ps
-# on global-route parasitics and 345 ps routed). Moving only the slow pins to one buffer left the rest of such a net long: in trial
-# eco-1 on the full-4 database the rerouted remainders of three scan-enable nets read up to 355 ps.
-# Buffers and nets get prefixes of their own: with one name for both, a parasitics reader takes a node such as NAME:12 for a pin.
+# every net with a slow pin is rebuilt by hand as a two-level tree, because the resizer has no parasitics for a routed net.
+# its loads are halved along the longer side of their box into groups of at most 24, each with a buffer at its centre.
+# all loads move, not only the slow ones, because the remainder of a split net stays long.
+# buffers and nets get different prefixes, because with one name a parasitics reader takes a node such as NAME:12 for a pin.
 set dbu [$block getDbUnitsPerMicron]
 proc pin_location {pin} {
     return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
@@ -183,9 +177,8 @@ dict for {name net} $slow {
         set x [tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]
         set y [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]
         set centre [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
-        # A net of one group gets its buffer beside its driver, so that the buffer, not the driver, drives the wire to the
-        # loads. At the loads' centre the driver kept its long wire: in trial-14 an AO32x1 34 um from its one load read
-        # 162 ps at sign-off after each of the four rounds had put a buffer at the load, each beside the one before.
+        # a single group gets its buffer beside the driver, so that the buffer drives the long wire.
+        # at the loads' centre the driver would keep the wire and its slew.
         if {[llength $groups] == 1 && [llength $drivers] == 1} {
             set centre [lmap coordinate [pin_location [lindex $drivers 0]] {expr {double($coordinate) / $dbu}}]
         }
@@ -198,9 +191,8 @@ utl::info FLW 53 "[llength $split_nets] nets rebuilt for slew with $buffers buff
 scan_enable_free 0
 
 # setup and hold at SS and FF together
-# Setup is repaired to 2 ps, because this session reads a changed net on its old extracted wire or on none: in trial-11 the
-# first round read +0.8 ps after its repair where the second round's extraction read -9.4 ps.
-# Pin swaps are left out, since they change a cell's connections without changing the cell, whose nets would then keep their wires.
+# setup is repaired to 2 ps, because this session reads a changed net on its old extracted wire or on none.
+# pin swaps are skipped, because they rewire a cell without changing it and its nets would keep their old wires.
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap
 hold_view 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap
@@ -224,10 +216,10 @@ foreach inst $locked {
 }
 check_placement
 
-# The router keeps old wires, so every net on a new, resized or moved cell loses its wiring and is routed again.
-# So do the signal nets of the cells beside it in its row, whose kept wires can block its pins. This rule was first added against
-# DRT-1231, whose cause lay elsewhere (a wire end on a GCell line, below), and is kept because the ECO routes clean with it.
-# Clock nets of the neighbours keep their wires, since a rerouted clock net moves the arrival at every register on it unseen by this session.
+# nets to reroute
+# every net on a new, resized or moved cell is unrouted, because the router keeps old wires.
+# so are the signal nets of its row neighbours, whose kept wires can block its pins.
+# neighbours keep their clock wires, because a rerouted clock net moves every register arrival on it unseen by this session.
 set changed {}
 set changed_names {}
 foreach inst [$block getInsts] {
@@ -238,8 +230,7 @@ foreach inst [$block getInsts] {
         dict set changed_names $name 1
     }
 }
-# A split net keeps its old wire up to the pins that it gave away, where that wire would now block the new net's pins,
-# so it is routed again as well.
+# split nets are rerouted too, because their old wire still reaches the pins they gave away.
 set touched {}
 foreach net $split_nets {
     dict set touched [$net getName] $net
@@ -268,8 +259,8 @@ foreach net [dict values $touched] {
 utl::info FLW 52 "[dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/eco/congestion_$pass.rpt
 
-# filler and decap in every free site, of each Vt so that the implants stay continuous
-# They go in before detailed routing, because decap cells placed beside routed wires can break spacing.
+# filler and decap of each Vt, for continuous implants
+# fill goes in before detailed routing, because decap placed beside routed wires can break spacing.
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -281,9 +272,8 @@ check_placement
 global_connect
 
 # kept wire ends on pins
-# The router cuts wires at GCell lines, and a kept wire can end on such a line inside a pin of its own net, a cell's or a port's, beyond the pin's last access point.
-# A later iteration's worker with its edge on that line then finds the pin from the wire end but no access point in its box,
-# and stops (DRT-1231, run full-4). These nets are routed again.
+# a net is rerouted when a kept wire ends on a GCell line inside one of its own pins, beyond the last access point.
+# a worker with its edge on that line finds the pin from the wire end but no access point in its box, and stops (DRT-1231).
 set grid [$block getGCellGrid]
 set lines_x [dict create]
 set lines_y [dict create]
@@ -343,8 +333,8 @@ foreach net [dict values $pin_ends] {
 utl::info FLW 56 "[dict size $pin_ends] nets with a wire end on their own pin at a GCell line rerouted"
 
 # detailed route
-# A stop is not retried in the same session. The router carries on from its own state there, so in run full-4 a retry kept the same
-# 124 violations although the wires near the stuck pin had been removed.
+# a stop is not retried in this session, because the router resumes from its own state and keeps its violations
+# even with the wires near the stuck pin removed.
 detailed_route -output_drc $build/eco/drc_$pass.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/eco/antenna_$pass.rpt
 

@@ -8,6 +8,6 @@ write_db $build/final/tge.odb
 write_def $build/final/tge.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final/tge.v
 
-# parasitics, after the database and DEF because extraction drops the router's patches
+# parasitics last, because extraction drops the router's patches
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/final/tge.spef

@@ -14,8 +14,7 @@ source flow/settings.tcl
 source flow/scan_replace.tcl
 read_sdc constraints/func.sdc
 
-# outline
-# The die is a 2:1 rectangle whose core, inset by four rows on every side, holds the scan netlist and the macros at 54%.
+# 2:1 outline at 54% utilization
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -35,8 +34,7 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 utl::info FLW 2 [format "die %.2f x %.2f um for %.0f um2 of cells and macros" $width $height $cell_area]
 
-# north pins
-# The channel switch above takes the wide ports in this order, west to east, bus bits from 0 upwards.
+# north pins in channel switch order, west to east
 set north {}
 foreach pattern {desc_valid desc_ready desc_data[*] req_valid req_ready req_data[*] rd_valid rd_tag[*] rd_data[*]
                  tile_valid tile_ready tile_data[*] tile_last tile_user[*]} {
@@ -46,7 +44,7 @@ foreach pattern {desc_valid desc_ready desc_data[*] req_valid req_ready req_data
     }
     lappend north {*}[lsort -dictionary $names]
 }
-# Locations are pin centres, half a pin length inside the edge.
+# locations are pin centres, half a pin length inside the edge.
 set track 0.048
 set first [expr {2 * $margin}]
 set pitch [expr {($width - 2 * $first) / ([llength $north] - 1)}]
@@ -74,10 +72,8 @@ foreach name $west {
     set y [expr {$y - $step * $track}]
 }
 
-# macro row
-# The eight register files stand in one row under the rd_* and tile_* pins, below a band for the port registers.
-# Each pair faces its pins into one channel (R180 west, MX east) and read data leaves at the top, next to the band.
-# Pairs stand back to back so that no cells are stranded between them.
+# macro row under the rd_* and tile_* pins, below the port register band
+# each pair faces its pins into one channel (R180 west, MX east), and pairs stand back to back to avoid stranded cells.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -91,11 +87,11 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set row_start [expr {[[[$block findBTerm rd_valid] getBBox] xMin] / double($dbu)}]
 set row_end [expr {$width - $margin}]
 
-# The row starts on a core row, on the rows whose y also puts the mirrored M4 pins on their tracks (every eighth row).
+# the row sits on every eighth core row, where the mirrored M4 pins also land on their tracks.
 set band 12.96
 set macro_y [expr {$margin + 8 * $row * floor(($height - 2 * $margin - $band - $macro_height) / $row / 8)}]
 
-# Pair edges are whole sites counted from the east end of the row, so that the last MX macro ends on the core edge.
+# pair edges are whole sites counted from the east end, so that the last MX macro ends on the core edge.
 set site 0.054
 set row_sites [expr {round(($row_end - $row_start) / $site)}]
 set pair 0

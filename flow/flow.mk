@@ -5,7 +5,8 @@ tge := build/tge
 openroad := openroad -no_init -exit -threads $(FLOW_THREADS)
 rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Yosys maps every flop to DFFHQx4, which has no scan twin. The platform sets DONT_USE_CELLS itself, so it goes on make's command line.
+# DFFHQx4 is barred because it has no scan twin and Yosys would map every flop to it.
+# the list goes on make's command line because the platform sets DONT_USE_CELLS itself.
 synth_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 orfs_results := $(CURDIR)/$(tge)/synth/orfs/results/asap7/tge/base
 
@@ -16,7 +17,7 @@ global_place_inputs := $(tge)/floorplan/tge.odb flow/global_place.tcl flow/libra
 place_inputs := $(tge)/place/global.odb flow/place.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc
 
 # content stamps
-# A stamp is rewritten only when the hashes of its stage's inputs change, so make reruns a stage on content and not on dates.
+# a stamp changes only with the hashes of its inputs, so stages rerun on content rather than dates.
 $(tge)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($*_inputs) > $@.new
@@ -54,7 +55,7 @@ global_place: $(tge)/place/global.odb
 place: $(tge)/place/tge.odb
 
 # checks
-# check-placed is the CI step: constraints, macros and supplies on the globally placed design.
+# check-placed runs in CI, on the globally placed design
 check-placed: global_place
 	$(openroad) -log $(tge)/place/check_placed.log scripts/check_placed.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(tge)/place/check_placed.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(tge)/place/check_placed.log

@@ -1,7 +1,5 @@
-# clock gates and the taps of the clk_core tree, shared by the tree and the global route stages
-
 # taps on the ungated tree
-# A gate hung below another clock gate would take that gate's enable too, so only taps that reach the clock mux through buffers serve.
+# only taps that reach the clock mux through buffers serve, because a gate hung below another gate would inherit its enable.
 proc clock_source {net} {
     set inverted 0
     while {1} {
@@ -21,7 +19,7 @@ proc clock_source {net} {
     }
 }
 
-# Every output of a clk_core tree buffer is a place to hang a gate, at the arrival of that buffer's output.
+# a tap at every clk_core tree buffer output
 proc tree_taps {} {
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -53,9 +51,9 @@ proc register_mean {} {
     return [expr {$total / $count}]
 }
 
-# Hang a gate on the tap whose arrival, with the gate's own delay, puts the macro pin at the target, and return the tap.
-# Distance counts at 0.5 ps/um so that a tap across the block loses to a nearby one of similar arrival.
-# A tree buffer is hung by its input, and never on a net of its own subtree, which would close a loop.
+# hang a gate on the tap nearest the target
+# distance counts at 0.5 ps/um, so that a distant tap loses to a nearby one of similar arrival.
+# a tree buffer is hung by its input and never on its own subtree, which would close a loop.
 proc hang_gate {gate target gate_delay {input CLK} {excluded {}} {per_um 0.5}} {
     lassign [$gate getLocation] gate_x gate_y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -96,8 +94,8 @@ proc gated_registers {net} {
 }
 
 # gated branches off the register mean
-# The tree builder balances a gated branch against the free ones only coarsely. A clock gate other than the macro gates,
-# whose registers arrive more than the limit from the register mean, is hung again on the tap that brings them to it.
+# a gate whose registers arrive more than the limit from the register mean is hung again,
+# because the tree builder balances gated branches only coarsely.
 proc balance_gated_branches {limit skip stage} {
     set mean [register_mean]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -146,13 +144,10 @@ proc buffer_subtree {inst} {
 }
 
 # ungated register tree against the gated registers
-# The tree builder gives the ungated registers a tree of their own and delays its root with a chain of buffers to the
-# arrival of the clock gates' pins, not of the registers behind the gates. In run full-8 the 613 ungated registers then
-# arrived 10 to 40 ps after the register mean at SS, 23 ps on average, and the port registers among them up to 39 ps
-# after the mean of the port registers. The highest buffer that drives ungated registers alone is hung again on the
-# tap that brings their mean to the mean of the gated registers, when the two lie more than the limit apart. Its
-# distance counts at 0.1 ps/um, about what a BUFx12 takes to drive a wire on M5 at SS, since the tie-break of the gates
-# kept it on its own chain net in run trial-13 (16.6 ps late, with the buffer before it 22 um away).
+# the highest buffer that drives only ungated registers is hung again when their mean lies more than the limit from
+# the gated mean, because the tree builder delays the ungated root to the gate pins, not to the registers behind them.
+# its distance counts at 0.1 ps/um, about a BUFx12 driving M5 at SS, because at the 0.5 ps/um of the gates
+# it stayed on its own chain net.
 proc balance_ungated_tree {limit stage} {
     set ungated {}
     set gated {}
@@ -176,7 +171,7 @@ proc balance_ungated_tree {limit stage} {
         utl::info FLW 32 [format "%s: %d ungated registers %.1f ps from the mean of the %d gated ones" $stage [llength $ungated] $offset [llength $gated]]
         return
     }
-    # From an ungated register up through the tree, as long as the buffer's subtree holds ungated registers alone.
+    # climb while the subtree holds only ungated registers
     set root ""
     set net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $ungated 0]]] findITerm CLK] getNet]
     while {1} {

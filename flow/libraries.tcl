@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # slow and fast corners, every Vt
-# The kit's libraries repeat harmless notes on output-pin timing groups and on arcs that one corner lacks.
+# harmless library notes on output-pin timing groups and on arcs that one corner lacks
 suppress_message STA 1212
 suppress_message STA 1111
 define_corners SS FF

@@ -5,18 +5,19 @@ read_db $build/place/global.odb
 source flow/settings.tcl
 read_sdc constraints/func.sdc
 
-# The resizer leaves a net under case analysis alone, and scan_en reaches every flop. It is left free here so that its tree is buffered and timed at the core clock. The sign-off modes hold it.
+# scan_en is left free so that its tree, which reaches every flop, is buffered and timed at the core clock.
+# the resizer skips a net under case analysis.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # electrical repair
-# The slew margin leaves room for the routed wires, which the placement estimate undercounts on long nets.
+# the slew margin leaves room for routed wires, which the placement estimate undercounts on long nets.
 repair_design -slew_margin 20
 detailed_placement
 estimate_parasitics -placement
 
 # setup repair at both corners
-# Hold waits for the clock tree, which will move the macro write clocks.
+# hold waits for the clock tree, which moves the macro write clocks.
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

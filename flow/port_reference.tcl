@@ -20,8 +20,7 @@ proc early_arrival {clock label} {
     error "no rising $clock arrival at $label"
 }
 
-# the reference register that the SDC helper picked for each clock, and its early arrival
-# With TGE_COMPARE, the early arrival at the register picked at another corner is written too.
+# reference pick and early arrival per clock, and at the other corner's pick with TGE_COMPARE
 set compare {}
 if {[info exists ::env(TGE_COMPARE)]} {
     set file [open $::env(TGE_COMPARE)]

@@ -46,14 +46,14 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $build/route/global.odb
 
-# Detailed routing starts only within 50 ps of setup at SS. Overflow has already stopped global_route.
+# setup check before detailed routing (overflow already stops global_route)
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup < -50.0} {
     utl::error FLW 40 [format "setup misses by %.1f ps after global route, too far for detailed routing" [expr {-$setup}]]
 }
 
-# filler and decap in every free site, of each Vt so that the implants stay continuous
-# They go in before detailed routing, because decap cells placed beside routed wires can break spacing.
+# filler and decap of each Vt, for continuous implants
+# fill goes in before detailed routing, because decap placed beside routed wires can break spacing.
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -38,8 +38,8 @@ proc clock_domain {iterm} {
     }
 }
 
-# A synchronizer's first stage is always followed by its own second stage, so that it feeds no other flop and never ends a chain.
-# Synthesis renames the second stage after the net it drives, so it is found as the flop whose D the first stage reaches through the reset gating.
+# a synchronizer first stage is chained straight into its second stage, so that it feeds no other flop.
+# the second stage is found through the reset gating, because synthesis renames it after its output net.
 proc second_stage {first} {
     set nets [list [[$first findITerm QN] getNet]]
     for {set depth 0} {$depth < 3} {incr depth} {
@@ -93,9 +93,9 @@ proc with_second_stages {order} {
     return $chain
 }
 
-# Chains are stitched once the clock tree is built, so that each can follow the leaves of the tree.
-# Each chain takes a band of rows, runs east along its upper half and back west along its lower half, so both ends lie near the scan pins on the west edge.
-# Flops on one leaf of the clock tree stay together, because a scan path between leaves of different arrival is what needs hold buffers.
+# serpentine order by clock leaf
+# a chain runs east along the upper half of its band and back west, so that both ends lie near the west scan pins.
+# flops on one clock leaf stay together, because scan paths between leaves of different arrival need hold buffers.
 proc serpentine {entries} {
     set leaves {}
     foreach entry $entries {
@@ -120,8 +120,8 @@ proc serpentine {entries} {
 }
 
 # flops that reset
-# The reset pins are held asserted and each reset synchronizer is given the state that it settles to, so that every flop whose D input is then constant is known to reset.
-# Each chain ends on such a flop, so that its scan output is known once a reset has been applied.
+# with the resets held asserted and each synchronizer set to its settled state, a flop with a constant D is known to reset.
+# every chain ends on such a flop, so that its scan output is known after reset.
 foreach port {rst_core_n rst_ring_n scan_en scan_mode} {
     set_case_analysis 0 [get_ports $port]
 }
@@ -146,7 +146,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 25 "[dict size $reset_flops] flops reset"
 
-# The reset flop nearest the end of a chain is moved to its end.
+# nearest reset flop moved to the chain end
 proc end_on_reset_flop {chain} {
     lassign [[lindex $chain end] getLocation] end_x end_y
     set best ""
@@ -167,6 +167,7 @@ proc end_on_reset_flop {chain} {
     return [concat [lsearch -all -inline -not -exact $chain $last] [list $last]]
 }
 
+# one ring chain and seven core chains by row band
 set chains [list [end_on_reset_flop [with_second_stages [serpentine [dict get $flops ring]]]]]
 set core [lsort -real -index 2 [dict get $flops core]]
 set bands 7
@@ -176,7 +177,7 @@ for {set band 0} {$band < $bands} {incr band} {
     lappend chains [end_on_reset_flop [with_second_stages [serpentine [lrange $core $first $last]]]]
 }
 
-# Each scan port meets only a buffer placed at its pin.
+# buffer at each scan port
 proc port_buffer {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]

@@ -1,5 +1,5 @@
-# scan_replace does not work on asap7, so every DFFHQN flop is swapped for the SDFH flop of the same drive and Vt by hand.
-# SDFH has the same CLK, D and QN pins plus SE and SI. SE goes to scan_en. Until the chains are stitched after placement, SI shares the D net, so that every SI pin is timed and no path is added that D lacks.
+# every DFFHQN is swapped by hand for the SDFH of the same drive and Vt, because scan_replace does not work on asap7.
+# SI shares the D net until the chains are stitched, so that every SI pin is timed and no new path is added.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set swapped 0

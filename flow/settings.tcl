@@ -1,4 +1,4 @@
-# Sub-unit drives are barred for congestion as on the platform. Plain flops are barred so that every register stays a scan flop, and DFFHQx4 because it has no scan twin.
+# sub-unit drives barred as on the platform, and plain flops so that every register stays a scan flop
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 
 # wire parasitics

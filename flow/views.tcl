@@ -4,7 +4,7 @@ set timing_views [info exists ::env(TGE_CORNER)]
 set corner [expr {$timing_views ? $::env(TGE_CORNER) : "SS"}]
 set check $build/views_check
 
-# One corner is loaded per session, because with several the fast view takes the slow clock-to-output.
+# one corner per session, because with several the fast view takes the slow clock-to-output.
 source scripts/corner_liberty.tcl
 read_db $build/final/tge.odb
 read_spef $build/final/tge.spef
@@ -22,18 +22,18 @@ if {!$timing_views} {
 }
 
 # model constraints
-# The driving cells are left out, because the model would count the clock port's driving cell into every arc. The
-# ports are driven ideally for the early paths and with the slowest transition that the driving cell gives at the
-# port's sinks in the reference session for the late paths.
+# driving cells are left out, because the model would count the clock port's driving cell into every arc.
+# ports are driven ideally for early paths and, for late paths,
+# with the slowest transition that the driving cell gave in the reference session.
 set source [open constraints/$mode.sdc]
 set constraints [read $source]
 close $source
 set model_sdc $check/model_${mode}_$corner.sdc
 set model_constraints [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift the registers behind
-# the gates, the first stages of the chains among them, would have no arcs. The shift model leaves scan_en free and
-# cuts its own paths instead, which also times the D pins at the scan_clk period.
+# the shift model leaves scan_en free and cuts its paths, because OpenSTA passes no clock edge through a gate whose
+# test enable is held at 1 and the registers behind the gates would have no arcs.
+# this also times the D pins at the scan_clk period.
 if {$mode eq "shift"} {
     set held {^set_case_analysis 1 \[get_ports scan_en\]$}
     if {![regexp -line $held $model_constraints]} {
@@ -60,8 +60,8 @@ close $file
 sta::worst_slack_cmd max
 
 # derated delays
-# write_timing_model sets every set_timing_derate aside while it runs, so the derates of the constraints are put
-# into the arc delays themselves: early into the minimum and late into the maximum delay of each cell and net arc.
+# the derates go into the arc delays, early into minimum and late into maximum, because write_timing_model
+# sets every set_timing_derate aside while it runs.
 set net {1.0 1.0}
 set cell {1.0 1.0}
 set overrides {}
@@ -120,9 +120,8 @@ unset_timing_derate
 write_timing_model -library_name tge_${mode}_$corner -cell_name tge $check/model_${mode}_$corner.lib
 
 # clock-to-output at the specified load
-# The model keeps the latest clock-to-output only and adds the external load through the driver's table, without the
-# wire between driver and pin. The timer's own arrivals with the derates and the load of the constraints are taken
-# instead, the latest for the late view and the earliest for the early view.
+# output tables are shifted to the timer's arrivals, latest for the late view and earliest for the early view,
+# because the model keeps only the latest clock-to-output and misses the wire between driver and pin.
 sta::remove_delay_slew_annotations
 foreach command [regexp -all -inline -line {^set_timing_derate .*$} $constraints] {
     eval $command
@@ -162,6 +161,7 @@ proc table_value {axis values load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# late and early Liberty views
 set source [open $check/model_${mode}_$corner.lib]
 set lines [split [string trimright [read $source] \n] \n]
 close $source

@@ -1,7 +1,6 @@
 # wire parasitics at both corners
-# The platform sets its layer and wire values without a corner, which with two corners defined leaves both at zero, so
-# its script is replayed for each corner. Clock wires are then estimated on M5, where the tree is routed, instead of at
-# the platform's 51 ohm/um.
+# the platform script is replayed for each corner, because it sets its values without a corner and leaves both at zero.
+# clock wires are estimated on M5, where the tree is routed, instead of at the platform's 51 ohm/um.
 set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
 set rc_script [read $rc_file]
 close $rc_file

@@ -2,8 +2,8 @@ set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge
 set stage [expr {[info exists ::env(TGE_STAGE)] ? $::env(TGE_STAGE) : "final"}]
 read_db $build/$stage/tge.odb
 
-# standard cells, macros and the Vt mix
-# Fill, decap and tap cells are physical only and are not counted as cells.
+# cells, macros and Vt mix
+# fill, decap and tap cells are physical only and are left out of the cell count
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

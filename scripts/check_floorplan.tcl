@@ -34,7 +34,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# pins: sides, layers and the north order
+# pin sides, layers and order
 set north {}
 set west {}
 foreach bterm [$block getBTerms] {
@@ -72,7 +72,7 @@ foreach entry [lsort -integer -index 0 $north] {
 judge pin_sides [expr {![info exists misplaced]}] "[llength $north] north on M5, [llength $west] west on M4[expr {[info exists misplaced] ? ", off side or layer: [lrange $misplaced 0 4]" : ""}]"
 judge pin_order [expr {![llength $disorder]}] "desc_*, req_*, rd_*, tile_* west to east[expr {[llength $disorder] ? ", out of order: [lrange $disorder 0 4]" : ""}]"
 
-# macros: one row of facing pairs, R180 west of MX
+# macro row, R180 west of MX
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -91,7 +91,7 @@ foreach {west_macro east_macro} [lrange $macros 1 end-1] {
 judge macro_orientation [expr {$orientations eq {R180 MX R180 MX R180 MX R180 MX}}] "west to east: $orientations"
 judge macro_row [expr {[llength $macros] == 8 && [llength $rows] == 1 && $abutted}] "[llength $macros] macros, [llength $rows] row, pairs back to back: $abutted"
 
-# keep-outs: no rows and no cells within 1.08 um of a macro
+# macro keep-outs
 set halo [expr {round(1.08 * $dbu)}]
 set intruders {}
 foreach inst [$block getInsts] {

@@ -14,7 +14,7 @@ read_db $database
 set block [ord::get_db_block]
 
 # constraints that match nothing
-# Every object query of the SDC is wrapped so that an empty answer is recorded with the line that asked.
+# wrap every SDC object query so that an empty answer is recorded with the line that asked
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
     rename ::$command {}
@@ -31,7 +31,7 @@ foreach mode {func shift} {
     read_sdc constraints/$mode.sdc
     judge sdc_$mode [expr {[llength $unmatched] == $before}] "[expr {[llength $unmatched] - $before}] queries match nothing [lrange $unmatched $before end]"
 
-    # The shift mode holds every clock gate's test enable at 1, which OpenSTA treats as a stopped clock, so only func is held to check_setup.
+    # run check_setup in func only, because shift holds every clock gate's test enable at 1 and OpenSTA treats that as a stopped clock
     if {$mode eq "func"} {
         judge constrained [check_setup -verbose] "check_setup in func: unconstrained endpoints, unclocked registers, missing port delays, loops"
     }
@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
     }
 }
 judge supply_pins [expr {![llength $open]}] "[llength $open] supply pins on no supply net [lrange $open 0 3]"
-# Cells are not on rows yet after global placement, so the grid is checked without them.
+# check the grid without cells, which are not on rows yet after global placement
 foreach net {VDD VSS} {
     judge grid_$net [expr {![catch {check_power_grid -net $net -floorplanning} result] && $result ne "0"}] "check_power_grid -net $net -floorplanning"
 }

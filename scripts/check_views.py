@@ -6,13 +6,13 @@ import os
 import re
 import sys
 
-# The views must never be more optimistic than the timer of sign-off, and at most this much more pessimistic (ps), as
-# derived in Grapefruit-TGE Integration Notes, section Views. The figures are compared to their printed rounding.
+# the views may be no more optimistic than the sign-off timer and at most this much more pessimistic (ps), as derived
+# in Grapefruit-TGE Integration Notes, section Views, with figures compared to their printed rounding
 PESSIMISM_BOUND = 15.0
 ROUNDING = 0.005
 
-# Pins are ordered west to east on the north edge and north to south on the west edge (Grapefruit-TGE Specification,
-# section Pins). Edges, layers and the order of the ports come from the floorplan script.
+# pin order by edge (Grapefruit-TGE Specification, section Pins)
+# the edges, layers and port order are read from the floorplan script
 EDGE_ORDER = {"north": "west to east", "west": "north to south"}
 
 
@@ -365,7 +365,7 @@ def read_sdc(path, ports):
     return constraints
 
 
-# figures of the reference session, by port and edge, by clock and by bounded port
+# reference session figures
 def read_reference(path):
     fields = {"input": ("late", "early", "slew", "setup", "hold"), "output": ("late", "early", "setup", "hold"),
               "reference": ("pin", "late", "early"), "capture": ("pin", "late", "early")}
@@ -547,7 +547,7 @@ def check_liberty(report, mode, corner, netlist, clock_ports, views, constraints
     if not differs:
         report.result(True, f"{label}: port delays as in the hand-off constraints")
 
-    # arcs that each port must have
+    # expected arcs per port
     sources = {data["source"][0]: clock for clock, data in constraints["clocks"].items()}
     expected = {}
     without = []
@@ -583,7 +583,7 @@ def check_liberty(report, mode, corner, netlist, clock_ports, views, constraints
             != {key: arc for key, arc in arcs_of("early", name).items() if key[0] != "rising_edge"}]
     report.result(not same, f"{label}: the late and the early view differ in clock-to-output only" + (f", not on {' '.join(same)}" if same else ""))
 
-    # each arc against the timer, as the pessimism of the view: the timer's slack less the slack that the view implies
+    # pessimism of each arc, the timer's slack less the slack that the view implies
     margins = {}
 
     def compare(kind, name, edge, pessimism, text):
@@ -627,7 +627,7 @@ def check_liberty(report, mode, corner, netlist, clock_ports, views, constraints
                     compare("setup", name, edge, figures["setup"] - implied,
                             f"setup {setup:.3f} ps leaves a slack of {implied:.3f} ps, the timer {figures['setup']:.3f} ps")
 
-    # clock-tree arcs around the register that the port delays count from
+    # clock-tree arcs at the reference register
     for port, clock in sorted(sources.items()):
         if clock not in references:
             report.fail(f"{label}: clock {clock} has no reference register in the reference session")

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# continuous integration: functional checks, then the flow through global placement
 set -u
 cd "$(dirname "$0")/.."
 

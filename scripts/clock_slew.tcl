@@ -2,8 +2,8 @@ set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge
 set corner $::env(TGE_CORNER)
 set mode $::env(TGE_MODE)
 
-# The limit is the one the mode's SDC gives with set_max_transition -clock_path. OpenSTA applies that limit to ideal clocks only,
-# so the propagated tree is measured here.
+# take the limit from set_max_transition -clock_path in the mode's SDC and measure the propagated tree here,
+# because OpenSTA applies that limit to ideal clocks only
 set source [open constraints/$mode.sdc]
 set limit ""
 foreach line [split [read $source] "\n"] {
@@ -19,7 +19,7 @@ if {$limit eq ""} {
 
 source scripts/timing_session.tcl
 
-# every pin on a net of the clock network: tree buffers, gates, muxes and clock pins
+# slew at every clock network pin
 proc sta_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }

@@ -3,7 +3,7 @@ set corner $::env(TGE_CORNER)
 set mode func
 source scripts/timing_session.tcl
 
-# Arrival of a clock pin, midway between its early and late edges.
+# arrival midway between early and late
 proc arrival {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
@@ -13,7 +13,7 @@ proc mean {values} {
 }
 
 # sinks of clk_core
-# Flops count toward the insertion delay. The register files' write clocks form the one scheduled group, and their read clocks are held to the flops.
+# the register files' write clocks form the one scheduled group, and their read clocks are held to the flops
 set flops {}
 set read_clocks {}
 set write_clocks {}
@@ -45,7 +45,6 @@ set adjusted [concat [dict values $flops] [dict values $read_clocks] \
 set skew [expr {[tcl::mathfunc::max {*}$adjusted] - [tcl::mathfunc::min {*}$adjusted]}]
 
 # port registers
-# These are the clk_core flops that a north-edge input reaches or that drive a north-edge output.
 set north_inputs [get_ports {desc_valid desc_data* req_ready rd_* tile_ready}]
 set north_outputs [get_ports {desc_ready req_valid req_data* tile_valid tile_data* tile_last tile_user*}]
 set port_flops {}

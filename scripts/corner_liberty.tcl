@@ -1,4 +1,4 @@
-# one corner's Liberty, every Vt, and the register file
+# Liberty for one corner
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
     read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz

@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
-# usage: scripts/drc_review.sh SEED...
 cd "$(dirname "$0")/.."
 [ $# -gt 0 ] || { echo "usage: $0 SEED..."; exit 2; }
 
-# markers, stock markers, grid columns and rows, then each window drawn as column,row from the south-west corner
-# The sign-off writes its windows as window0.gds and so on, in no order of place. Each is a flat cut of the GDS that keeps
-# every shape near the window whole, so cells beside the window spill into the next square of the grid. The window is the
-# square that holds the middle of the small shapes: the midpoint of their 5th and 95th percentiles in x and in y. The
-# earlier rule, the square with the most small shapes, named the window beside a register file wrongly where a column of
-# cells at its edge outnumbered the vias over the macro. A middle more than 4 um off its square's centre is no answer.
+# windows of one draw, as column,row from the south-west
+# the sign-off names its windows window0.gds and so on in no order of place, and each flat cut keeps whole every shape
+# near the window, so cells beside it spill into the next square. take the square that holds the midpoint of the 5th
+# and 95th percentiles of the small shapes in x and y, not the one with the most small shapes, because beside a
+# register file a column of edge cells can outnumber the vias over the macro. a middle more than 4 um off its square's
+# centre is rejected.
 drawn_windows() {
     python3 - "$1" <<'EOF'
 import json, math, pathlib, sys
@@ -49,8 +48,7 @@ print(figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"],
 EOF
 }
 
-# A seed whose earlier run passed on this same GDS and database, as its report's input hashes show, is read again and
-# not run again. The other draws run DRC_JOBS at a time (three unless set), each on 4 cores.
+# reuse a seed whose earlier run passed on this same GDS and database, as its report's input hashes show
 mkdir -p build/signoff
 status=0
 total=0

@@ -57,7 +57,7 @@ def markers(report, centre=None, half=None):
     """Markers of a KLayout report by rule, only those whose middle lies in the square when one is given."""
     counts = collections.Counter()
     text = report.read_text()
-    # The deck gives one rule a blank name; it is named by the first word of its description.
+    # the deck leaves one rule unnamed, so it is named by the first word of its description
     names = {name: description.split()[0] + " (blank name in the deck)" for name, description
              in re.findall(r"<name>(\s+)</name>\s*<description>([^<]+)</description>", text)}
     for rule, values in re.findall(r"<category>'([^']+)'</category>.*?<values>(.*?)</values>", text, re.S):
@@ -97,11 +97,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("windows", nargs="+")
     options = parser.parse_args()
-    # The deck writes its report relative to the window GDS's folder, so a relative --out would name a folder that does not exist.
+    # make --out absolute, because the deck resolves the report path from the window GDS's folder
     options.out = options.out.resolve()
     options.out.mkdir(parents=True, exist_ok=True)
 
-    # stock rules as the sign-off's passed draws show them
+    # stock rules from the passed draws
     stock = collections.Counter()
     failures = 0
     for folder in options.reference:

@@ -4,14 +4,14 @@ set mode $::env(TGE_MODE)
 
 source scripts/timing_session.tcl
 
-# The library makes the hold check of a scan flop's D pin conditional on SE low, and OpenSTA drops it while scan_en is held at 1.
-# Sign-off times that check in shift as well, so scan_en is left free here, as in the ECO's shift pass.
+# leave scan_en free in shift, as sign-off and the ECO's shift pass do, because the library makes a scan flop's D hold
+# check conditional on SE low and OpenSTA drops that check while scan_en is held at 1
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
 
 # standard-cell area and hold buffers
-# Both the route stage and the ECO insert hold buffers through repair_timing, which names them hold<N>. The ECO's slew buffers are not counted.
+# hold buffers of the route stage and the ECO are named hold<N> by repair_timing, and the ECO's slew buffers are not counted
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -28,10 +28,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# hold buffers needed in this mode at this corner
-# A buffer is needed when, for a rising or a falling edge, the worst hold slack at its output is less than its own early delay,
-# so that the path through it would fail without it. This is an estimate, because removing a buffer also changes the load and slew
-# of its neighbours, and two buffers in series can each be spared alone but not together.
+# hold buffers needed in this mode and corner
+# a buffer is needed when the worst hold slack at its output, rising or falling, is less than its own early delay. this is
+# an estimate, because removing a buffer also changes the load and slew of its neighbours, and two buffers in series can
+# each be spared alone but not together.
 set hold_area 0.0
 set needed 0
 set needed_area 0.0

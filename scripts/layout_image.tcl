@@ -1,6 +1,6 @@
 read_db $::env(LAYOUT_DB)
 
-# The picture is drawn by the GUI, which runs the commands below and returns.
+# draw in the GUI and return
 set picture {
     gui::fit
     gui::set_display_controls "*" visible false

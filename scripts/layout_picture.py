@@ -65,8 +65,8 @@ if not cells or not macros:
     sys.exit(f"{database_path} holds {len(cells)} placed cells and {len(macros)} macros")
 
 # unit of each cell
-# Synthesis keeps the hierarchy only in register and wire names, so a gate takes the unit of the
-# net it drives and otherwise the most common unit among the cells it shares nets with.
+# synthesis keeps the hierarchy only in register and wire names, so a gate takes the unit of the
+# net it drives and otherwise the most common unit among the cells it shares nets with
 label = {}
 for inst in cells:
     unit = unit_of(inst.getName())
@@ -102,8 +102,8 @@ for _ in range(50):
     unlabelled = [name for name in unlabelled if name not in found]
 
 # canvas
-# Layout coordinates stay in database units, one pixel being `scale` of them. Texts use the viewer's
-# bitmap font, whose characters are 8 pixels wide at font size 0.
+# coordinates stay in database units, `scale` of them to a pixel, and texts use the viewer's
+# bitmap font, whose characters are 8 pixels wide at font size 0
 width_px, left_px, right_px, top_px = 1200, 64, 12, 30
 scale = die.dx() / (width_px - left_px - right_px)
 character = 8 * scale
@@ -124,8 +124,8 @@ def box(shape_layer, x0, y0, x1, y1):
     top.shapes(shape_layer).insert(kdb.Box(int(x0), int(y0), int(x1), int(y1)))
 
 
-# The viewer marks each text's origin with a dot in its layer's colour, so texts go on a layer
-# coloured like the ground under them. The letters take the text colour of the view.
+# put each text on a layer coloured like the ground under it, because the viewer marks a text's
+# origin with a dot in its layer's colour. the letters take the text colour of the view.
 def text(string, x, y, halign=kdb.Text.HAlignLeft, ground=0xffffff):
     note = kdb.Text(string, int(x), int(y))
     note.halign, note.valign = halign, kdb.Text.VAlignCenter
@@ -135,7 +135,7 @@ def text(string, x, y, halign=kdb.Text.HAlignLeft, ground=0xffffff):
 
 # die and cells
 box(layer(0xf4f4f4, 0x606060, order=0), die.xMin(), die.yMin(), die.xMax(), die.yMax())
-# Cells grow by half a pixel, so abutting cells close up instead of leaving gaps between rows.
+# grow cells by half a pixel so that abutting rows close up without gaps
 bleed = scale / 2
 colours = {name: colour for name, _, colour in units}
 for inst in cells:

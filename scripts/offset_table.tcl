@@ -1,7 +1,7 @@
 set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge"}]
 
 # regenerated table against the committed one
-# Run by tclsh with the two tables as arguments. Figures are compared as numbers read back from the printed text,
+# run by tclsh with the two tables as arguments. figures are compared as numbers read back from the printed text,
 # so two values that print alike at 0.1 ps agree, and -0.0 equals +0.0.
 if {![info exists ::env(TGE_CORNER)]} {
     lassign $argv regenerated committed
@@ -100,7 +100,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 }
 set offset [expr {[tcl::mathop::+ {*}$write_times] / [llength $write_times] - [tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
 
-# Moving the capture edge by the offset moves hold slack by the same amount and setup slack by the opposite, so the slack without the offset follows from the slack with it.
+# derive the slack without the offset from the slack with it, because moving the capture edge by the offset moves hold slack by the same amount and setup slack by the opposite
 set hold [tcl::mathfunc::min {*}[lmap pin $write_pins {get_property $pin slack_min}]]
 set setup [tcl::mathfunc::min {*}[lmap pin $write_pins {get_property $pin slack_max}]]
 set row [open $build/final/offset_$corner.txt w]

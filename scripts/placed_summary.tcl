@@ -42,7 +42,7 @@ puts [format "utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f of %.0f um2
     [dict get $counts area_cell] [dict get $counts area_tap] [dict get $counts area_macro] $core_area]
 
 # worst paths by register group
-# A group is the register's name without its yosys suffix, with every index replaced by *.
+# register name without the yosys suffix, every index as *
 proc group_of {pin} {
     if {[$pin is_top_level_port]} {
         regsub {\[[0-9]+\]$} [get_full_name $pin] {} name

@@ -6,7 +6,7 @@ read_db $build/$stage/tge.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 
-# A bad input for the check itself: TGE_SCAN_EN=0 holds scan_en low instead of the mode's value.
+# TGE_SCAN_EN=0 holds scan_en low instead of the mode's value, to give the check a bad input
 if {[info exists ::env(TGE_SCAN_EN)]} {
     set_case_analysis $::env(TGE_SCAN_EN) [get_ports scan_en]
 }
@@ -33,7 +33,7 @@ proc evaluate {function values} {
     return [expr $expression]
 }
 
-# The shift-mode hold exception on the synchronizer first stages stands only if SE is held at 1 on each of them and the flop's next state then ignores D.
+# the shift-mode hold exception on the synchronizer first stages stands only if each has SE held at 1 and its next state then ignores D
 set misses 0
 set count 0
 set functions {}

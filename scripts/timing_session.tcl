@@ -1,6 +1,4 @@
-# one corner's timing session of a check: the corner's Liberty, the database of a stage and the constraints of a mode
-# The final layout is timed with its extracted parasitics, an earlier stage (TGE_STAGE) with the estimate from placement.
-# The caller sets build, corner and mode.
+# the caller sets build, corner and mode
 source scripts/corner_liberty.tcl
 set stage [expr {[info exists ::env(TGE_STAGE)] ? $::env(TGE_STAGE) : "final"}]
 read_db $build/$stage/tge.odb

@@ -2,7 +2,7 @@ set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge
 set corner $::env(TGE_CORNER)
 set mode $::env(TGE_MODE)
 
-# census of the transitions at the input pins of the final layout, data and clock apart, with its extracted parasitics
+# input pin transitions, data and clock apart
 source scripts/timing_session.tcl
 
 set steps {100 150 160}

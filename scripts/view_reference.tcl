@@ -8,17 +8,17 @@ read_db $build/final/tge.odb
 read_spef $build/final/tge.spef
 set ::clock_tree_built 1
 
-# sign-off constraints, the driving cells last
-# OpenSTA adds the driving cell's load-dependent delay to the wire edges from the port. The wire edges are read
-# without it first, so that every figure below can be referred to the pin, where a die analysis takes over.
+# sign-off constraints, driving cells last
+# read the wire edges without the driving cells first, because OpenSTA adds a driving cell's load-dependent delay to
+# the wire edges from the port and every figure below is referred to the pin, where a die analysis takes over
 set source [open constraints/$mode.sdc]
 set constraints [read $source]
 close $source
 set drives [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
 set reference_constraints [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 
-# With scan_en held at 1 OpenSTA times neither the D pins nor the registers behind the clock gates in shift. The
-# reference times shift as the model does, with scan_en free and its own paths cut.
+# free scan_en in shift and cut its own paths, as the model does, because with scan_en held at 1 OpenSTA times
+# neither the D pins nor the registers behind the clock gates
 if {$mode eq "shift"} {
     set reference_constraints [regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $reference_constraints {set_false_path -from [get_ports scan_en]}]
 }
@@ -78,8 +78,7 @@ sta::worst_slack_cmd min
 set table [open $check/reference_${mode}_$corner.txt w]
 
 # inputs and clock pins, referred to the pin
-# The driver's share of a wire edge is (driven - bare) / driven of the derated delay that the search adds along it.
-# The slew is the slowest at the port's sinks.
+# the driver's share of a wire edge is (driven - bare) / driven of the derated delay that the search adds along it
 foreach name $inputs {
     set vertex [vertex_of $name]
     set wires [port_wires $vertex]

@@ -293,7 +293,7 @@ package tge_model;
     endfunction
   endclass
 
-  // transaction-level reference of the core: descriptors, tiles, requests, returns and output lines
+  // transaction-level reference of the core
   class engine_model;
     tile_t tiles[$];
     longint released;

@@ -633,7 +633,7 @@ module tge_tb;
     if (!in_reset && edge_now == core_release_edge + DRAIN_CYCLES) drain_history.change(0, now, mirror_bound);
   endfunction
 
-  // a head is aged after AGE_LIMIT grants to other banks and then waits for at most 15 older aged heads. Here every
+  // a head is aged after AGE_LIMIT grants to other banks and then waits for at most 15 older aged heads, and here every
   // head's start is seen at the port, as the first grant of the phase or the grant of the line ahead in its bank.
   function automatic void check_schedule(logic [47:0] data);
     int bank;
@@ -1508,7 +1508,7 @@ module tge_tb;
   endtask
 
   // lines queued behind the full outstanding limit all wait before the first grant, so the grant order follows from
-  // the scheduler rules alone. Eight banks of two groups hold row-hit streams, and the other eight banks one row miss
+  // the scheduler rules alone. eight banks of two groups hold row-hit streams, and the other eight banks one row miss
   // each, pushed last, so those lose every rule but age.
   task automatic aging_phase(int limit, int waiting_group);
     logic [24:0] rows[BANKS];
@@ -1879,7 +1879,7 @@ module tge_tb;
 
   // clocks and run
 
-  // In capture mode both functional clock pins keep toggling at the core period, and the roots must take scan_clk
+  // in capture mode both functional clock pins keep toggling at the core period, and the roots must take scan_clk
   // alone. clk_ring runs that fast too, because at its own 10 ns period a root that let it through would still see
   // one rising edge per scan_clk cycle, with the inputs already settled.
   task automatic drive_core_clock();

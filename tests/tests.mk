@@ -5,7 +5,7 @@ design_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 macro_model := model/fakeregfile_128x64.sv
 
 # cell models
-# The kit ships cell Verilog for the R flavour only. The L and SL cells have the same functions, so their models are the R files renamed.
+# the L and SL models are the R files renamed, because the PDK ships cell Verilog for R only and the functions are the same
 $(dv2)/cells.v:
 	@mkdir -p $(@D)
 	for vt in R L SL; do \
@@ -66,7 +66,7 @@ return-sim: $(dv2)/return/rtl.vvp
 	done; \
 	exit $$status
 
-# The same testbench must fail on a copy of the module with a bad clock gate enable.
+# the same testbench must fail on a copy with a bad clock gate enable
 return-sim-mutant: $(return_bench) $(return_support) rtl/tge_return.sv $(dv2)/cells.v
 	@mkdir -p $(dv2)/return/mutant
 	sed '$(return_mutant)' rtl/tge_return.sv > $(dv2)/return/mutant/tge_return.sv
@@ -103,7 +103,7 @@ $(dv2)/scan/cell_models.v: $(scan_netlist) tests/scan/cell_models.py
 	@mkdir -p $(@D)
 	python3 tests/scan/cell_models.py $(scan_netlist) $@ $(liberty) || { rm -f $@; exit 1; }
 
-# The model runs in well under a second, so its C++ is compiled without optimization to halve the build time.
+# compile the C++ without optimization to halve the build time, because the model runs in well under a second
 $(dv2)/scan/obj/Vtge_scan_tb: $(scan_bench) $(scan_netlist) $(dv2)/scan/cell_models.v $(macro_model)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tge_scan_tb -Mdir $(@D) -j 4 -MAKEFLAGS OPT_FAST=-O0 \
 		$(scan_bench) $(scan_netlist) $(dv2)/scan/cell_models.v $(macro_model) > $(dv2)/scan/build.log 2>&1 \

@@ -143,7 +143,7 @@ module tge_reset_tb;
   end
 
   // reset tracking
-  // A domain counts as reset once its clock has seen the pin low on three edges, since the synchronizer takes two.
+  // a domain counts as reset after three low edges of its clock, because the synchronizer takes two
   int core_low_edges;
   int ring_low_edges;
   bit core_acted;
@@ -198,7 +198,7 @@ module tge_reset_tb;
     end
   endtask
 
-  // each signal's first miss is printed, and its count at the end
+  // first miss printed, counts at the end
   task automatic expect_known(input string name, input logic [255:0] value);
     int index;
     if ($isunknown(value)) begin
@@ -347,9 +347,9 @@ module tge_reset_tb;
   endtask
 
   // core-side drivers
-  // Inputs change 200 ps after the edge and are sampled at the falling edge, so zero-delay netlists see no race.
-  // They are unknown before the first reset and once a reset has acted. Between the pin falling and the synchronizer
-  // taking the reset the design still runs, and its inputs come from neighbours that are still running too.
+  // inputs change 200 ps after the edge and are sampled at the falling edge, so zero-delay netlists see no race
+  // inputs are unknown before the first reset and once a reset has acted, but carry traffic between the pin falling
+  // and the synchronizer taking the reset, because the design and its neighbours still run then
   always @(posedge clk_core) begin
     #0.2;
     if (rst_core_n !== 1'b1 && (core_in_reset || !core_acted)) begin
@@ -435,7 +435,7 @@ module tge_reset_tb;
     end
   endtask
 
-  // reset pulses at the minimum length, after a random delay
+  // minimum-length reset pulses
   task automatic core_reset_pulse(input realtime earliest, input realtime latest);
     #(random_time(earliest, latest));
     rst_core_n = 1'b0;

@@ -76,7 +76,7 @@ module tge_return_tb;
     end
   end
 
-  // misses, first of each kind printed and counted at the end
+  // misses, first of each kind printed
   string missed_names [$];
   int missed_counts [$];
   int errors;
@@ -102,7 +102,7 @@ module tge_return_tb;
     end
   endtask
 
-  // reference model of the port register and the write stage
+  // port register and write stage model
   logic model_valid;
   logic [7:0] model_tag;
   logic [7:0][31:0] model_data;
@@ -140,8 +140,8 @@ module tge_return_tb;
     stage_loads = 0;
   end
 
-  // Inputs are read at the edge before the drivers below change them, and drain_active as seen at
-  // the falling edge before, so the model never races the design's own registers.
+  // inputs are read at the edge before the drivers below change them, and drain_active as seen at
+  // the falling edge before, so the model never races the design's registers
   always @(posedge clock) begin
     if (reset === 1'b1) begin
       started = 1;
@@ -186,8 +186,8 @@ module tge_return_tb;
   always @(negedge clock) begin
     if (started) begin
       expect_equal("check_tag", edge_kind, check_tag, model_tag);
-      // The data registers reach the ports only through the write stage, which samples them just
-      // after a load, so a missed hold can only be seen inside.
+      // return_data is checked inside the design, because it reaches the ports only through the write
+      // stage, which samples it just after a load and so hides a missed hold
       expect_equal("return_data", edge_kind, dut.return_data, model_data);
       expect_equal("check_valid", edge_kind, check_valid, model_valid);
       expect_equal("write_enable", stage_kind, write_enable, model_write_valid);
@@ -199,7 +199,7 @@ module tge_return_tb;
   end
 
   // drivers
-  // Inputs change 200 ps after the edge, so the gated clocks of the design see no race.
+  // inputs change 200 ps after the edge, so the gated clocks of the design see no race
   bit reset_request;
 
   always @(posedge clock) begin

@@ -14,7 +14,7 @@ text = open(options.netlist).read()
 used = set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_(?:R|L|SL))\s", text, flags=re.M))
 
 
-# liberty groups
+# Liberty groups
 def read_cells(path):
     opener = gzip.open if path.endswith(".gz") else open
     cells = {}

@@ -154,7 +154,7 @@ if repeated:
 if plain_flops:
     misses.append(f"{len(plain_flops)} flops without scan, for example {plain_flops[:3]}")
 
-# the flow's own record of the chains
+# chains as the flow records them
 def plain(name):
     return name.lstrip("\\").replace("\\", "")
 

@@ -22,7 +22,7 @@ module tge_scan_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  // Functional inputs stay unknown throughout, so the shift must not depend on them.
+  // functional inputs stay unknown throughout, so the shift must not depend on them
   tge dut (
     .desc_valid     (1'bx),
     .desc_ready     (),
@@ -89,7 +89,7 @@ module tge_scan_tb;
     scan_in = 'x;
     #(SCAN_PERIOD / 2);
 
-    // Bit k enters on rising edge k + 1 and must reach scan_out after edge k + length, so it is compared at the falling edge after that.
+    // bit k enters on rising edge k + 1 and must reach scan_out after edge k + length, so it is compared at the falling edge after that
     for (int edge_count = 0; edge_count < longest + CHECKED_BITS; edge_count++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edge_count >= length[chain]) begin
