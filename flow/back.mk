@@ -3,12 +3,12 @@ corners := SS TT FF
 offset_table := runs/offsets.txt
 
 # inputs of each stage
-cts_inputs := $(tge)/place/tge.odb flow/cts.tcl flow/gate_taps.tcl flow/scan_chains.tcl flow/balance.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc
-route_inputs := $(tge)/cts/tge.odb flow/route.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc
-eco_inputs := $(tge)/route/tge.odb flow/eco.tcl flow/port_reference.tcl scripts/corner_liberty.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+cts_inputs := $(tge)/place/tge.odb flow/cts.tcl flow/gate_taps.tcl flow/scan_chains.tcl flow/balance.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
+route_inputs := $(tge)/cts/tge.odb flow/route.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
+eco_inputs := $(tge)/route/tge.odb flow/eco.tcl flow/port_reference.tcl scripts/corner_liberty.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(gate_libraries)
 finish_inputs := $(tge)/eco/tge.odb flow/finish.tcl
-views_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef flow/views.tcl scripts/view_reference.tcl scripts/corner_liberty.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-offsets_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/offset_table.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+views_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef flow/views.tcl scripts/view_reference.tcl scripts/corner_liberty.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(gate_libraries)
+offsets_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/offset_table.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(gate_libraries)
 
 $(tge)/stamps/cts.sha: $(tge)/place/tge.odb
 $(tge)/stamps/route.sha: $(tge)/cts/tge.odb

@@ -78,10 +78,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# scan_en views
-# slew is read and repaired with the case analysis on scan_en lifted, since both modes hold it constant.
-# hold in shift is read with scan_en free too, because OpenSTA drops the SE-low hold check of a scan flop's D pin
-# under the case analysis while sign-off times it.
+# scan_en free for slew
+# slew is read and repaired with the case analysis on scan_en lifted, because the resizer skips a net under it.
 # paths from the scan_en port are cut while it is free, since sign-off times them in neither mode.
 set scan_enable [expr {$mode eq "func" ? 0 : 1}]
 set_false_path -from [get_ports scan_en]
@@ -90,11 +88,6 @@ proc scan_enable_free {free} {
         unset_case_analysis [get_ports scan_en]
     } else {
         set_case_analysis $::scan_enable [get_ports scan_en]
-    }
-}
-proc hold_view {free} {
-    if {$::mode eq "shift"} {
-        scan_enable_free $free
     }
 }
 
@@ -120,9 +113,7 @@ scan_enable_free 0
 # that a new hold buffer took over, which reads its clock-to-output about 2 ps late.
 set hold_margin 3
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-hold_view 1
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-hold_view 0
 if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0} {
     utl::info FLW 50 "$pass: no misses after routing, nothing to change"
     write_db $output
@@ -194,11 +185,9 @@ scan_enable_free 0
 # setup is repaired to 2 ps, because this session reads a changed net on its old extracted wire or on none.
 # pin swaps are skipped, because they rewire a cell without changing it and its nets would keep their old wires.
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap
-hold_view 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap
 utl::info FLW 57 [format "%s: setup %.1f ps and hold %.1f ps as this session reads them after the repair" $pass \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-hold_view 0
 
 # only new and resized cells move
 set locked {}

@@ -10,15 +10,23 @@ rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 synth_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 orfs_results := $(CURDIR)/$(tge)/synth/orfs/results/asap7/tge/base
 
+# clock gate views for every timing session
+nldm := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+gate_libraries := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(tge)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(tge)/liberty/%.lib: $(nldm)/%.lib flow/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/icg_liberty.py $< $@
+
 # inputs of each stage
 synth_inputs := $(rtl) flow/config.mk flow/flow.mk constraints/func.sdc
-floorplan_inputs := $(tge)/synth/tge.v flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc
-global_place_inputs := $(tge)/floorplan/tge.odb flow/global_place.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc
-place_inputs := $(tge)/place/global.odb flow/place.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc
+floorplan_inputs := $(tge)/synth/tge.v flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
+global_place_inputs := $(tge)/floorplan/tge.odb flow/global_place.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
+place_inputs := $(tge)/place/global.odb flow/place.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
 
 # content stamps
 # a stamp changes only with the hashes of its inputs, so stages rerun on content rather than dates.
-$(tge)/stamps/%.sha: FORCE
+$(tge)/stamps/%.sha: FORCE | $(gate_libraries)
 	@mkdir -p $(@D)
 	@sha256sum $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

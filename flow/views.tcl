@@ -31,16 +31,6 @@ close $source
 set model_sdc $check/model_${mode}_$corner.sdc
 set model_constraints [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 
-# the shift model leaves scan_en free and cuts its paths, because OpenSTA passes no clock edge through a gate whose
-# test enable is held at 1 and the registers behind the gates would have no arcs.
-# this also times the D pins at the scan_clk period.
-if {$mode eq "shift"} {
-    set held {^set_case_analysis 1 \[get_ports scan_en\]$}
-    if {![regexp -line $held $model_constraints]} {
-        error "constraints/$mode.sdc no longer holds scan_en by case analysis"
-    }
-    set model_constraints [regsub -line $held $model_constraints {set_false_path -from [get_ports scan_en]}]
-}
 set file [open $model_sdc w]
 puts $file $model_constraints
 close $file

@@ -4,12 +4,6 @@ set mode $::env(TGE_MODE)
 
 source scripts/timing_session.tcl
 
-# leave scan_en free in shift, as sign-off and the ECO's shift pass do, because the library makes a scan flop's D hold
-# check conditional on SE low and OpenSTA drops that check while scan_en is held at 1
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # standard-cell area and hold buffers
 # hold buffers of the route stage and the ECO are named hold<N> by repair_timing, and the ECO's slew buffers are not counted
 set block [ord::get_db_block]

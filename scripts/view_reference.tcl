@@ -17,11 +17,6 @@ close $source
 set drives [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
 set reference_constraints [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 
-# free scan_en in shift and cut its own paths, as the model does, because with scan_en held at 1 OpenSTA times
-# neither the D pins nor the registers behind the clock gates
-if {$mode eq "shift"} {
-    set reference_constraints [regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $reference_constraints {set_false_path -from [get_ports scan_en]}]
-}
 set file [open $check/reference_$mode.sdc w]
 puts $file $reference_constraints
 close $file
