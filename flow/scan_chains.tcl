@@ -242,6 +242,7 @@ foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} {
         continue
     }
+    set net NULL
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             set net [$iterm getNet]
