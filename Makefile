@@ -5,7 +5,7 @@ CONFIG := signoff/tge.toml
 SIGNOFF_CORES ?= 8
 
 help:
-	@echo "targets: bench mutants ci early model synth floorplan place cts route finish views signoff release drc-review drc-windows"
+	@echo "targets: bench mutants ci early model synth floorplan place cts route finish views signoff release drc-review drc-screen"
 
 include flow/flow.mk
 include flow/back.mk
@@ -30,18 +30,17 @@ ci:
 
 .PHONY: help bench mutants early model ci
 
-# further DRC window draws
-drc_seeds = $(shell seq 1 45)
+# DRC window draws outside make signoff
+# the seeds are those that a screen of seeds 0 to 445 chose to draw all 162 windows between them
+drc_seeds = 0 1 6 17 19 36 38 43 45 78 79 87 96 120 121 133 135 197 257 259 306 334 351 354 366 440
 drc-review:
 	bash scripts/drc_review.sh $(drc_seeds)
 
-# platform deck on windows no draw reached
-drc_windows = 0,0 7,4 7,5 8,6 11,4 11,6 14,0 14,4 15,0 16,0 16,1 17,1 17,2 17,3 17,6 17,7 17,8
-drc-windows:
-	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --gds build/tge/final/tge.gds --out build/signoff/drc_windows \
-		--reference $(addprefix build/signoff/drc_seed_,$(drc_seeds)) -- $(drc_windows)
+SCREEN ?= 1 100
+drc-screen:
+	$(or $(PYTHON_EXE),python3) scripts/drc_screen.py $(SCREEN) --jobs 4
 
-.PHONY: drc-review drc-windows
+.PHONY: drc-review drc-screen
 
 # full sign-off
 # write the views and their manifest before the sign-off command, because SIGNOFF_FLAGS=--record writes

@@ -1,11 +1,12 @@
-Mutant draws on release 1.0 and DRC window draws on release 1.1
-===============================================================
+Mutant draws on release 1.0 and DRC window draws on releases 1.1 and 1.2
+=========================================================================
 
 Sign-off draws 30 mutants over all modules, 20 more in control logic, and 36 of the die's 162 DRC
 windows. The draw follows a seed, 0 unless ``--seed`` gives another, and releases 1.0 (run full-6)
-and 1.1 (runs full-8 and full-10) were signed off on seed 0 alone. This record gives further mutant
-draws on release 1.0 and the testbench changes that followed from them, and further DRC window draws
-on both release 1.1 builds with the seed list of ``make drc-review``. Every run used 4 cores.
+1.1 (runs full-8 and full-10) and 1.2 (run full-12) were signed off on seed 0 alone. This record
+gives further mutant draws on release 1.0 and the testbench changes that followed from them, and
+further DRC window draws on the release 1.1 builds and on release 1.2, where every window was drawn.
+Every run used 4 cores.
 
 Mutants
 -------
@@ -98,26 +99,47 @@ does not see the mutant either. No test was added.
 Mutant 101 of seed 0 is known from run full-6. Only the return port unit testbench sees it
 (``make return-sim-mutant``).
 
-DRC windows on release 1.1
---------------------------
+DRC windows
+-----------
 
-The die is cut into 18 x 9 windows of 9.6 um, and each sign-off run draws 36 of them; sign-off
-judges only the rules that stock blocks do not break. The review runs further seeds of sign-off's
-DRC alone on the release build, outside ``make signoff``::
+The die is cut into 18 x 9 windows of 9.6 um, and each sign-off run draws 36 of them. Sign-off
+judges only the rules that stock blocks do not break. The draw is not uniform: the windows over the
+register files, along the east edge and in the empty corners come up rarely, and window 17,7 first
+came up with seed 440. ``make drc-review`` (scripts/drc_review.sh) runs sign-off's DRC alone on the
+current build for each seed of ``drc_seeds`` in the Makefile, outside ``make signoff``::
 
-   make drc-review        # scripts/drc_review.sh: signoff run --only drc --seed N, seeds 1 to 45
-   make drc-windows       # scripts/drc_windows.py on the windows that no draw reached
+   signoff run signoff/tge.toml --only drc --seed N -j 4 --out build/signoff/drc_seed_N
 
-scripts/drc_review.sh names each drawn window by the middle of the small shapes of its cut (the
-midpoint of their 5th and 95th percentiles), and fails while any window is undrawn. The draw is not
-uniform: with 36 of 162 windows drawn evenly, 46 draws would leave about 0.002 windows undrawn, but
-the windows over the register files, along the east edge and in the empty corners come up rarely.
-A draw of every window was not reached with sign-off's deck, so ``make drc-windows`` stands in for
-the rest: it cuts each such window flat from the GDS as sign-off does (every shape touching the
-10 um window kept whole), adds the tap cells within the 30 um latch-up reach, runs the platform's
-KLayout deck on it, and fails on any marker inside the window's square of a rule that did not also
-mark in sign-off's passed reference draws. It is not sign-off, and these windows stay open for
-sign-off's deck.
+and fails on any marker and on any window that none of the seeds drew. It names each drawn window
+by the middle of the small shapes of its cut (the midpoint of their 5th and 95th percentiles,
+scripts/drawn_windows.py).
+
+Release 1.2, run full-12
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seeds were chosen from their draws. Sign-off cuts all 36 windows of a draw before its deck
+runs on the first, so ``make drc-screen`` (scripts/drc_screen.py) starts a seed, reads its window
+files, stops the run and prints the windows; these stopped runs judge nothing. The screen read
+seeds 46 to 445 on the GDS of run full-10 (`drc_screen_full_10.txt <drc_screen_full_10.txt>`_),
+which with the full runs of seeds 0 to 45 below reached every window, the last being 17,7 with seed
+440. A greedy cover of those draws gave the 26 seeds of ``drc_seeds``: 0, 1, 6, 17, 19, 36, 38, 43,
+45, 78, 79, 87, 96, 120, 121, 133, 135, 197, 257, 259, 306, 334, 351, 354, 366 and 440.
+
+``make drc-review`` then ran these 26 seeds in full on the final GDS and database of run full-11,
+two draws at a time on 4 cores each, while run full-12 was being built. Run full-12's database is
+full-11's byte for byte and its GDS the same but for the stream header dates
+(scripts/gds_same.py), so the draws stand for release 1.2. Every seed drew on the new GDS exactly
+the windows that it had drawn on full-10's. The output is kept in
+`drc_review_full_12.txt <drc_review_full_12.txt>`_.
+
+=========================  =================================================================
+Draws                      Result
+=========================  =================================================================
+seed 0 (the release run)   36 windows, 0 markers (51,953 in the 15 stock rules)
+25 further seeds           36 windows each, 0 markers in every draw (48,631 to 53,892 markers
+                           a draw in the stock rules, which are not judged)
+windows drawn              162 of 162 at least once
+=========================  =================================================================
 
 Release 1.1, run full-10
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,9 +163,11 @@ windows never drawn        17: 0,0; 7,4; 7,5; 8,6; 11,4; 11,6; 14,0; 14,4; 15,0;
                            (mostly the AUX via rules over the power grid)
 =========================  =================================================================
 
-``make drc-review`` therefore ends in ``FAIL windows never drawn`` on this build, which is the
-open item: the DRC of 17 windows is shown by the platform's deck through ``make drc-windows``, not
-by sign-off's. Window 11,1, which seed 0 drew, also passes ``make drc-windows``.
+``make drc-review`` with seeds 1 to 45 therefore ended in ``FAIL windows never drawn`` on this
+build, and the DRC of those 17 windows was shown only by the platform's deck through ``make
+drc-windows``, which cut each window from the GDS as sign-off does and judged the rules that did
+not mark in the passed draws. Window 11,1, which seed 0 drew, also passed it. That stand-in was
+removed in release 1.2, where sign-off's own deck reached every window.
 
 Run full-8
 ~~~~~~~~~~
