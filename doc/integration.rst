@@ -8,7 +8,7 @@ carries 64 copies of it. Each copy is the hardened ASAP7 level ``tge``, one flat
 wide interfaces face the channel switch on the north edge. The register ring, the clocks, the
 resets and scan are on the west edge. The function behind the ports is given in Grapefruit-TGE
 Specification and the transfers in Grapefruit-TGE Interface. The block is signed off on the database
-of run full-10 (release 1.1), and every measured figure stands in a table or sentence that names its
+of run full-12 (release 1.2), and every measured figure stands in a table or sentence that names its
 run.
 
 Outline and pins
@@ -31,7 +31,7 @@ in its pin order from west to east, with bus bits ascending. The pins are on M5,
 and 0.4 um deep at the edge, and each pin centre is on an M5 track (0.048 um). The pins are spread
 evenly from 2.16 um inside the west corner to 2.16 um inside the east corner, a nominal spacing of
 0.237 um, so neighbouring pins are 0.240 um (5 tracks) or 0.192 um (4 tracks) apart. The
-coordinates below are pin centres in the LEF views of runs full-6, full-8 and full-10, which agree,
+coordinates below are pin centres in the LEF views of runs full-6, full-8, full-10 and full-12, which agree,
 measured from the west edge.
 
 ===============  =====  =====================================================  =======  =======
@@ -51,7 +51,7 @@ West edge
 The ring, clock, reset and scan pins are on M4, each 0.4 um deep at the edge and 0.024 um wide, at
 a pitch of 0.96 um (20 tracks). They are listed from north to south, bus bits ascending to the
 south, and the column of 41 pins is centred on the edge. The y values are pin centres in the LEF
-views of runs full-6, full-8 and full-10, which agree.
+views of runs full-6, full-8, full-10 and full-12, which agree.
 
 ==========================================  ==================
 Pins, north to south                        y (um)
@@ -76,7 +76,7 @@ The block has one supply pair, VDD and VSS, with its pins on M9. Its grid ends i
 straps on M8 (east to west) and M9 (north to south), at a pitch of 5.4 um per rail. M7 straps
 (0.544 um at 5.4 um) join the M6 straps to M8, and each register file has its own M5 grid. The
 layer table is given in Grapefruit-TGE Specification, section Routing and power, and the pin
-straps below are those of the LEF views of runs full-6, full-8 and full-10, which agree.
+straps below are those of the LEF views of runs full-6, full-8, full-10 and full-12, which agree.
 
 =====  ====================  =================================  ==================
 Rail   M9 pin straps         Centres (um)                       Extent in y (um)
@@ -217,7 +217,7 @@ shift    1              1            ``scan_clk`` (10 ns) at both roots
 
 Scan is full. Every flop except the register file contents is an SDFH scan flop, and chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths below are those of runs full-6,
-full-8 and full-10, which agree.
+full-8, full-10 and full-12, which agree.
 
 =======  ===============  ===============  ===============================================
 Chain    Func domain      Flops            Contents
@@ -351,14 +351,16 @@ the driver's table, without derate and without the wire.
 The scalar arcs have no transition axis. The early paths of every view are timed with an ideal
 edge at the pins, and the late paths with the slowest edge that the specified BUFx4_ASAP7_75t_R
 gives at the first pins behind each port. The views hold for any transition at the pins up to that
-edge, which is at most 34.2 ps (SS), 23.7 ps (TT) and 18.3 ps (FF), on ``rd_valid`` (run full-10;
+edge, which is at most 34.2 ps (SS), 23.7 ps (TT) and 18.3 ps (FF), on ``rd_valid`` (runs full-10 and full-12;
 34.8 ps at SS in run full-8, 24.8 ps at SS on ``rd_data[24]`` in run full-6).
 
-The shift views leave ``scan_en`` free and cut its own paths, because with the test enable of the
-clock gates held at 1 OpenSTA passes no clock edge through them and most ports would get no arcs.
-This also times the D pins at the ``scan_clk`` period. The reference session times shift in the same
-way. The reset pins become setup arcs against the clock of their synchronizer, without hold or
-removal arcs.
+The shift views hold ``scan_en`` at 1, as sign-off does, and so does the reference session. Every
+timing session of the flow reads the clock gates (ICG cells) with the condition taken off their
+falling clock arc, which is how sign-off reads them. With the condition, OpenSTA passes no clock
+edge through a gate whose test enable is held at 1, so that in shift 7,710 of the 8,363 registers
+had no clock (run full-10's database). Release 1.1's shift views therefore left ``scan_en`` free
+instead. The reset pins become setup arcs against the clock
+of their synchronizer, without hold or removal arcs.
 
 Check of the views
 ------------------
@@ -399,7 +401,7 @@ than 15 ps. The bound follows from what the views cannot represent:
   driver's edge does. The first cells are BUFx2, BUFx8 and the AO22x2 clock muxes, whose delay in
   the kit's tables rises by at most 0.385 ps per ps of input transition up to 40 ps at SS, at any
   load of the tables (the slope falls as the transition grows). With at most 34.8 ps at the first
-  pins (run full-8; 34.2 ps in run full-10), an early path is at most 0.385 x 34.8 = 13.4 ps too fast. Hold arcs take this on the data pin, and setup arcs, resets and
+  pins (run full-8; 34.2 ps in runs full-10 and full-12), an early path is at most 0.385 x 34.8 = 13.4 ps too fast. Hold arcs take this on the data pin, and setup arcs, resets and
   the early clock-to-output on the clock pin. The late paths add the degradation of the port's own
   wire once more, below 1 ps.
 
@@ -413,10 +415,11 @@ the copy::
     python3 scripts/check_views.py --views /tmp/views_low
 
 It reports ``FAIL func SS: setup arc of desc_data[5] (rise) is optimistic by 1.674 ps`` on the
-database of run full-10, as on run full-8 (1.677 ps on run full-6), besides the changed checksum.
+database of run full-12, as on runs full-10 and full-8 (1.677 ps on run full-6), besides the changed
+checksum.
 
-Pessimism of the views against the timer on the database of run full-10, in ps (``make
-check-views`` of that run). The last column gives the same comparison for the release 1.0 views
+Pessimism of the views against the timer on the database of run full-12, in ps (``make
+check-views`` of that run, which gave the same figures on run full-10). The last column gives the same comparison for the release 1.0 views
 on the database of run full-6 (one view per corner, without derates), where a negative figure is
 optimistic:
 
@@ -448,55 +451,57 @@ What the views do not represent:
 Measured figures
 ================
 
-The figures below are from run full-10, the release 1.1 build, with release 1.0 (run full-6) beside
-them. The sign-off figures are from its whole ``signoff run``, and the clock and hold-buffer figures
-are from the project's checks on its final database.
+The figures below are from run full-12, the release 1.2 build, with release 1.1 (run full-10)
+beside them. The sign-off figures are from its whole ``signoff run``, and the clock and hold-buffer
+figures are from the project's checks on its final database. The two builds share their tree and
+routed databases and differ in the hold buffers of the ECO's shift rounds.
 
-=============================================  ==========================================  ===============================  ======================
-Figure                                         Run full-10                                 Run full-6                       Source
-=============================================  ==========================================  ===============================  ======================
-sign-off                                       SIGNOFF PASS (``--record`` and              SIGNOFF PASS                     ``signoff run``
-                                               ``--release``)
-setup WNS, func                                +3.3 ps SS, +140.8 ps TT, +210.4 ps FF      +1.9, +150.7, +218.2 ps          ``signoff run``
-hold WNS, func                                 +18.1 ps SS, +10.3 ps TT, +3.2 ps FF        +17.4, +8.7, +3.3 ps             ``signoff run``
-setup WNS, shift                               +470.3 ps SS, +581.5 ps TT, +641.0 ps FF    +463.4, +575.1, +635.0 ps        ``signoff run``
-hold WNS, shift                                +18.1 ps SS, +10.3 ps TT, +1.8 ps FF        +17.4, +8.7, +1.0 ps             ``signoff run``
-worst data transition (limit 160 ps)           141.5 ps at SS, 137.8 ps at FF              277.5 ps at FF (no limit)        ``make transitions``
-worst clock pin transition (limit 80 ps)       61.2 ps at SS                               88.2 ps (no limit)               ``make clock-slew``
-static IR drop (limit 3% per rail)             2.56% (17.9 mV)                             2.41% (16.9 mV) on VSS           ``signoff run``
-power on the workload                          75.2 mW, of which 59.9 mW in the register   74.9 mW                          ``signoff run``
+=============================================  ==========================================  ==========================================  ======================
+Figure                                         Run full-12                                 Run full-10                                 Source
+=============================================  ==========================================  ==========================================  ======================
+sign-off                                       SIGNOFF PASS (``--record`` and              SIGNOFF PASS (``--record`` and              ``signoff run``
+                                               ``--release``)                              ``--release``)
+setup WNS, func                                +3.3 ps SS, +140.2 ps TT, +210.4 ps FF      +3.3, +140.8, +210.4 ps                     ``signoff run``
+hold WNS, func                                 +18.2 ps SS, +10.3 ps TT, +3.2 ps FF        +18.1, +10.3, +3.2 ps                       ``signoff run``
+setup WNS, shift                               +470.3 ps SS, +581.5 ps TT, +641.8 ps FF    +470.3, +581.5, +641.0 ps                   ``signoff run``
+hold WNS, shift                                +18.2 ps SS, +10.3 ps TT, +3.0 ps FF        +18.1, +10.3, +1.8 ps                       ``signoff run``
+worst data transition (limit 160 ps)           141.5 ps at SS, 137.8 ps at FF              141.5, 137.8 ps                             ``make transitions``
+worst clock pin transition (limit 80 ps)       61.2 ps at SS                               61.2 ps                                     ``make clock-slew``
+static IR drop (limit 3% per rail)             2.56% (17.9 mV)                             2.56% (17.9 mV)                             ``signoff run``
+power on the workload                          75.2 mW, of which 59.9 mW in the register   75.2 mW                                     ``signoff run``
                                                files
-``clk_core`` insertion delay (limit 350 ps)    320.5 ps SS, 248.6 ps TT, 209.4 ps FF       337.8, 258.1, 214.6 ps           ``make clock-tree``
-port registers from their mean (limit 30 ps)   20.7 ps SS, 20.5 ps TT, 20.6 ps FF          27.4, 21.5, 18.2 ps              ``make clock-tree``
-skew outside scheduled offsets (limit 80 ps)   48.7 ps SS, 43.3 ps TT, 42.0 ps FF          59.5, 45.9, 40.9 ps              ``make clock-tree``
-write clock advance (limit 100 ps)             91.5 ps SS, 72.2 ps TT, 62.0 ps FF          82.2, 68.5, 61.3 ps              ``make clock-tree``
-cells                                          34,421 synthesized, 38,681 placed           34,421, 37,428                   ``signoff run``
+``clk_core`` insertion delay (limit 350 ps)    320.5 ps SS, 248.6 ps TT, 209.4 ps FF       the same                                    ``make clock-tree``
+port registers from their mean (limit 30 ps)   20.7 ps SS, 20.5 ps TT, 20.6 ps FF          the same                                    ``make clock-tree``
+skew outside scheduled offsets (limit 80 ps)   48.7 ps SS, 43.3 ps TT, 42.0 ps FF          the same                                    ``make clock-tree``
+write clock advance (limit 100 ps)             91.5 ps SS, 72.2 ps TT, 62.0 ps FF          the same                                    ``make clock-tree``
+cells                                          34,421 synthesized, 38,687 placed           34,421, 38,681                              ``signoff run``
                                                without fill
-standard-cell area                             6,146.5 um2, 58.9% of the core with taps    6,000.1 um2, 57.8%               ``signoff run``
+standard-cell area                             6,146.9 um2, 58.9% of the core with taps    6,146.5 um2, 58.9%                          ``signoff run``
                                                and macros
-=============================================  ==========================================  ===============================  ======================
+=============================================  ==========================================  ==========================================  ======================
 
 The clock arrival that sign-off measures at the registers, which the port budgets count from, is
-300.8 ps (SS), 228.0 ps (TT) and 188.2 ps (FF) for ``clk_core``, 158.5, 116.8 and 93.7 ps for
-``clk_ring``, and 323.8, 243.5 and 199.1 ps for ``scan_clk`` (run full-10).
+300.8 ps (SS), 228.0 ps (TT) and 188.2 ps (FF) for ``clk_core``, 158.5, 116.8 and 93.8 ps for
+``clk_ring``, and 323.8, 243.5 and 199.1 ps for ``scan_clk`` (run full-12).
 
 The port registers spread 20.7 ps at SS around their own mean, within the 30 ps that Grapefruit-TGE
 Specification, section Clock tree, allows. The first release 1.1 build (run full-8) missed it at
-39.0 ps, with ungated registers of the return and read stages late; release 1.1 balances the
+39.0 ps, with ungated registers of the return and read stages late; releases 1.1 and 1.2 balance the
 ungated registers' tree against the gated registers.
 
-Hold buffers of the final database, by mode and corner (``make hold-buffers``, run full-10). A
+Hold buffers of the final database, by mode and corner (``make hold-buffers``, run full-12). A
 buffer is counted as needed where the hold slack through it is smaller than its own delay, an
-estimate that leaves out the change of its neighbours' loads. Release 1.0 had 1,770 buffers
-(129.0 um2, 2.15%), of which 0.88% (func) and 1.33% (shift) were needed at FF.
+estimate that leaves out the change of its neighbours' loads. Shift is timed with ``scan_en`` at 1.
+Release 1.1 had 1,602 buffers (116.8 um2, 1.90%), and release 1.0 had 1,770 (129.0 um2, 2.15%),
+of which 0.88% (func) and 1.33% (shift) were needed at FF.
 
 ======  =====  ============  ==========  =======  ======  =================  ============
 Corner  Mode   Hold buffers  Area (um2)  Share    Needed  Needed area (um2)  Needed share
 ======  =====  ============  ==========  =======  ======  =================  ============
-SS      func   1,602         116.8       1.90%    1       0.1                0.00%
-SS      shift  1,602         116.8       1.90%    24      1.7                0.03%
-FF      func   1,602         116.8       1.90%    417     30.4               0.49%
-FF      shift  1,602         116.8       1.90%    587     42.8               0.70%
+SS      func   1,608         117.2       1.91%    0       0.0                0.00%
+SS      shift  1,608         117.2       1.91%    5       0.4                0.01%
+FF      func   1,608         117.2       1.91%    410     29.9               0.49%
+FF      shift  1,608         117.2       1.91%    588     42.9               0.70%
 ======  =====  ============  ==========  =======  ======  =================  ============
 
 Limitations and open items

@@ -707,9 +707,9 @@ registers are not moved between leaves of the tree: such a move, to leaves that 
 mean, was withdrawn after run full-2, because it put registers from behind clock gates onto other
 gates' leaves and changed their enables. Only whole branches are balanced: the ungated register
 tree and the gated branches (below). ``make clock-tree`` measures the window: 20.7 ps at SS,
-20.5 ps at TT and 20.6 ps at FF in release 1.1 (run full-10). The first build of release 1.1 (run
-full-8) missed it at 39.0, 34.0 and 31.4 ps, from ungated registers of the return and read stages
-that the ungated tree brought late.
+20.5 ps at TT and 20.6 ps at FF in releases 1.1 and 1.2 (runs full-10 and full-12, which share
+their tree). The first build of release 1.1 (run full-8) missed it at 39.0, 34.0 and 31.4 ps, from
+ungated registers of the return and read stages that the ungated tree brought late.
 
 The clock muxes are placed at their clock pins. A BUFx16f_ASAP7_75t_SL (``core_clock_root``) at
 the output of the ``clk_core`` mux drives the root, because the AO22 mux alone gives a slow edge
@@ -727,8 +727,8 @@ run full-8 the ungated registers then arrived 10 to 40 ps after the register mea
 average), and the port registers among them up to 39 ps after the mean of the port registers.
 When the mean of the ungated registers lies more than 10 ps from that of the gated ones, the highest
 buffer that drives ungated registers alone is hung again, by its input, on the tree buffer output
-that brings the two means together; taps in its own subtree are left out. In run full-10 the
-estimate after the tree read 8.6 ps and left the buffer in place, and the global-route parasitics
+that brings the two means together; taps in its own subtree are left out. In runs full-10 and
+full-12 the estimate after the tree read 8.6 ps and left the buffer in place, and the global-route parasitics
 read 16.6 ps, after which the buffer was hung from the last net of the delay chain on a net of the
 tree's first level (flow logs of the tree and balance steps).
 

@@ -35,6 +35,8 @@ trial-14      depth 6              sign-off        +2.7    0        +2.5      0 
 trial-15      depth 6              ECO and finish  +3.3    0        +1.8      0          0      38,681  6,146.5       58.9%         `full-10 <full_10.rst>`_
 full-9        depth 6              sign-off, cut   n/a     n/a      n/a       0          0      n/a     not recorded  not recorded  `full-10 <full_10.rst>`_
 full-10       depth 6              sign-off pass   +3.3    0        +1.8      0          0      38,681  6,146.5       58.9%         `full-10 <full_10.rst>`_
+full-11       depth 6              sign-off        +3.3    0        +3.0      0          0      38,687  6,146.9       58.9%         `full-12 <full_12.rst>`_
+full-12       depth 6              sign-off pass   +3.3    0        +3.0      0          0      38,687  6,146.9       58.9%         `full-12 <full_12.rst>`_
 ============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in
@@ -48,8 +50,11 @@ trial-12's stage outputs by content and ran the views, sign-off and own checks, 
 register window. Trials 13 to 15 balanced the ungated register tree and mended a slew repair of the
 ECO. Run full-9 built the result from a clean checkout and was cut off by the loss of its machine
 during sign-off, and run full-10 is the release 1.1 build, every stage from a clean checkout on a
-new machine. Trial-15's sign-off figures are from sign-off's electrical and slack checks alone, and
-its final database is full-9's and full-10's, byte for byte. Further mutant draws on release 1.0 and
-DRC window draws on both release 1.1 builds are in `review draws <review_draws.rst>`_.
+new machine. Trial-15's sign-off figures are from sign-off's electrical and slack checks alone,
+and its final database is full-9's and full-10's, byte for byte. Run full-11 built release 1.2,
+which reads the clock gates as sign-off does, and failed sign-off's exceptions check on two
+shortened SDC comments. Run full-12 is the release 1.2 build, and its final database is full-11's,
+byte for byte. Further mutant draws on release 1.0 and
+DRC window draws on the release 1.1 builds and on release 1.2 are in `review draws <review_draws.rst>`_.
 Runs full-2 onward are sign-off figures after both ECO passes (setup at SS, hold the worst of both
 modes at FF). full-2 failed equivalence, see its record.

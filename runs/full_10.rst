@@ -116,7 +116,9 @@ at FF. In shift it read +3.72 ps where the first round's session had read +3.1 p
 (``u_front.u_scheduler.order[117]``, at FF as at SS), where sign-off counts the port budgets from
 another register's arrival (check-views reads ``u_front.u_desc_port.port_data[19]`` at FF). The
 1.95 ps between the ECO and sign-off in shift may lie there; the path was not timed in an ECO
-session to show it. The margin that remains at sign-off is +1.77 ps
+session to show it. The cause was found later and is recorded in `full-12 <full_12.rst>`_: with
+the kit's clock gate views the flow's shift sessions left the registers behind the gates without a
+clock, this endpoint among them, and chose the reference register among the others. The margin that remains at sign-off is +1.77 ps
 in shift and +3.16 ps in func (full-8: +2.6 and +3.2 ps).
 
 Of the 1,602 hold buffers of the final database, the ECO inserted 56 (5 in func, 51 in shift), and

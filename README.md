@@ -12,7 +12,7 @@ register ring. The block is implemented flat in ASAP7 at 1.125 GHz (888.8 ps) as
 
 ![Floorplan of the final database](doc/layout.png)
 
-The picture is drawn from the final database of run full-10 (release 1.1) by `make layout-picture`
+The picture is drawn from the final database of run full-12 (release 1.2) by `make layout-picture`
 (scripts/layout_picture.py). It shows the eight register files with their pin edges (read data pins
 in red), the placed standard cells coloured by unit, and the north and west pin bands, without fill
 and power straps. Descriptors enter at the north-west and feed the address generators and the
@@ -25,6 +25,7 @@ stage and the register files, and tiles leave at the north-east.
 |---|---|---|---|---|---|
 | 1.0 | a12d6a2 | full-6 | `make signoff FLOW_THREADS=11 SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`, every stage from a clean checkout | SIGNOFF PASS, 28 passed | all passed |
 | 1.1 | 9bd9a2a | full-10 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-10` (`make signoff` with `--record`, then `signoff run --release`), every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed (the record compared); pending empty | all passed |
+| 1.2 | 82756a4 | full-12 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-12`, every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed (the record compared); pending empty | all passed |
 
 Release 1.1 carries transition limits of 160 ps on data pins and 80 ps on clock pins in both
 modes' constraints, built to in every stage and held by sign-off's electrical check and
@@ -35,55 +36,72 @@ arrive more than 25 ps from the register mean, and the tree of the ungated regis
 lies more than 10 ps from the gated registers' mean, hung again on the placement estimate and on
 global-route parasitics; and an ECO slew repair that buffers a net of one load group at its driver.
 
+Release 1.2 reads the clock gates (ICG cells) in every stage and check as sign-off does, with the
+condition taken off their falling clock arc (flow/icg_liberty.py). With the kit's views, OpenSTA
+passed no clock through a gate whose test enable shift holds at 1, so that in every shift session
+of the flow 7,710 of the 8,363 registers had no clock: the ECO's shift hold was read on other paths
+than sign-off's (+3.72 ps against sign-off's +1.77 ps in release 1.1), and the shift views and the
+hold-buffer check freed `scan_en` to get clocks back. Release 1.2 holds `scan_en` at 1 in all of
+them, as sign-off does. Its tree and routed databases are release 1.1's byte for byte; the ECO's
+shift rounds now read sign-off's paths and leave +3.0 ps of shift hold at FF. The comments of the
+flow, constraints, scripts and testbenches were rewritten in the same release. The cause and the
+runs are in [runs/full_12.rst](runs/full_12.rst).
+
 The first release 1.1 build, run full-8 from commit 55b973f, passed sign-off but missed the port
 register window of the specification (39.0 ps at SS against 30 ps), because the tree builder
 delayed the ungated registers' own tree to the clock gates' pins rather than to the registers
-behind them. Release 1.1 is now commit 9bd9a2a and run full-10; 55b973f is superseded. Run full-7
+behind them. Release 1.1 became commit 9bd9a2a and run full-10. Run full-7
 ([runs/full_7.rst](runs/full_7.rst)) was the first build of the transition limits, trial-12 and
 full-8 are recorded in [runs/full_8.rst](runs/full_8.rst), and trials 13 to 15, full-9 and full-10
 in [runs/full_10.rst](runs/full_10.rst).
 
 ## Targets and results
 
-Release 1.1 figures are from run full-10 and release 1.0 figures from run full-6. Setup and hold
+Release 1.2 figures are from run full-12 and release 1.1 figures from run full-10. Setup and hold
 are sign-off's, with extracted parasitics, 5% OCV and the specified uncertainty.
 
-| target | specification | release 1.1 (full-10) | release 1.0 (full-6) | source | status in 1.1 |
+| target | specification | release 1.2 (full-12) | release 1.1 (full-10) | source | status in 1.2 |
 |---|---|---|---|---|---|
-| clk_core period, setup | 888.8 ps | WNS +3.3 ps at SS, +140.8 ps at TT, +210.4 ps at FF | +1.9, +150.7, +218.2 ps | sign-off slack | met |
-| hold, func | 0 ps at SS, TT and FF | +18.1 ps at SS, +10.3 ps at TT, +3.2 ps at FF | +17.4, +8.7, +3.3 ps | sign-off slack | met |
-| hold, shift | 0 ps at SS, TT and FF | +18.1 ps at SS, +10.3 ps at TT, +1.8 ps at FF | +17.4, +8.7, +1.0 ps | sign-off slack | met |
-| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +470.3 ps at SS (on the reset pins), +581.5 ps at TT, +641.0 ps at FF | +463.4, +575.1, +635.0 ps | sign-off slack | met |
+| clk_core period, setup | 888.8 ps | WNS +3.3 ps at SS, +140.2 ps at TT, +210.4 ps at FF | +3.3, +140.8, +210.4 ps | sign-off slack | met |
+| hold, func | 0 ps at SS, TT and FF | +18.2 ps at SS, +10.3 ps at TT, +3.2 ps at FF | +18.1, +10.3, +3.2 ps | sign-off slack | met |
+| hold, shift | 0 ps at SS, TT and FF | +18.2 ps at SS, +10.3 ps at TT, +3.0 ps at FF | +18.1, +10.3, +1.8 ps | sign-off slack | met |
+| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +470.3 ps at SS (on the reset pins), +581.5 ps at TT, +641.8 ps at FF | +470.3, +581.5, +641.0 ps | sign-off slack | met |
 | throughput, requests | 990 per 1000 cycles | 1000 | 1000 | `+test=workload` | met |
 | throughput, output lines | 990 per 1000 cycles | 994 | 994 | `+test=workload` | met |
-| data transition | 160 ps (specification, section Transition limits) | worst 141.5 ps at SS, 137.8 ps at FF; 0 pins over | no limit; 270.7 ps at SS, 277.5 ps at FF | sign-off electrical, `make transitions` | met |
-| clock transition | 80 ps at every clock pin | worst 61.2 ps at SS, 0 of 11,382 pins over | no limit; 88.2 ps at the register files | `make clock-slew` | met |
-| clk_core insertion delay | at most 350 ps | 320.5 ps SS, 248.6 ps TT, 209.4 ps FF | 337.8, 258.1, 214.6 ps | `make clock-tree` | met |
-| skew outside scheduled offsets | at most 80 ps | 48.7 ps SS, 43.3 ps TT, 42.0 ps FF | 59.5, 45.9, 40.9 ps | `make clock-tree` | met |
-| scheduled offsets | within 100 ps, none at port registers | write clocks -91.5 ps SS, -72.2 ps TT, -62.0 ps FF | -82.2, -68.5, -61.3 ps | runs/offsets.txt, `make offsets` | met |
-| north-edge port registers from their mean | within 30 ps | 20.7 ps SS, 20.5 ps TT, 20.6 ps FF | 27.4, 21.5, 18.2 ps | `make clock-tree` | met |
-| hold buffers | under 8% of standard-cell area | 1.90% inserted; 0.49% (func) and 0.70% (shift) needed at FF | 2.15%; 0.88% and 1.33% | `make hold-buffers` | met |
-| SLVT share | at most 32% of cells | 9.50% | 10.03% | `make cell-mix` | met |
-| static IR drop | at most 3% per rail | 2.56% (17.9 mV), bumps at 40 um | 2.41% | sign-off ir | met |
+| data transition | 160 ps (specification, section Transition limits) | worst 141.5 ps at SS, 137.8 ps at FF; 0 pins over | 141.5, 137.8 ps | sign-off electrical, `make transitions` | met |
+| clock transition | 80 ps at every clock pin | worst 61.2 ps at SS, 0 of 11,382 pins over | 61.2 ps | `make clock-slew` | met |
+| clk_core insertion delay | at most 350 ps | 320.5 ps SS, 248.6 ps TT, 209.4 ps FF | the same | `make clock-tree` | met |
+| skew outside scheduled offsets | at most 80 ps | 48.7 ps SS, 43.3 ps TT, 42.0 ps FF | the same | `make clock-tree` | met |
+| scheduled offsets | within 100 ps, none at port registers | write clocks -91.5 ps SS, -72.2 ps TT, -62.0 ps FF | the same | runs/offsets.txt, `make offsets` | met |
+| north-edge port registers from their mean | within 30 ps | 20.7 ps SS, 20.5 ps TT, 20.6 ps FF | the same | `make clock-tree` | met |
+| hold buffers | under 8% of standard-cell area | 1.91% inserted; 0.49% (func) and 0.70% (shift) needed at FF | 1.90%; 0.49% and 0.70% | `make hold-buffers` | met |
+| SLVT share | at most 32% of cells | 9.50% | 9.50% | `make cell-mix` | met |
+| static IR drop | at most 3% per rail | 2.56% (17.9 mV), bumps at 40 um | the same | sign-off ir | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner and mode | met | sign-off electrical | met |
-| DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7; DRC on sign-off's 36 windows, see Release 1.1) | clean | sign-off | met |
+| DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7); DRC 0 markers on all 162 windows over seed 0 and the review seeds | clean; 17 windows never drawn by sign-off's deck | sign-off, `make drc-review` | met |
 | equivalence, RTL match, crossings, structure | pass | pass | pass | sign-off | met |
 | gate-level simulation | pass | 22 of 22 runs on both netlists | 22 of 22 | sign-off gatesim | met |
 | mutants | 85% of all, 70% of control | 100% (30 of 30), 95% (19 of 20) | 100%, 95% | sign-off mutants | met |
 | scan shift through every chain | pass | 8 chains, 8,355 flops, 0 mismatches | the same | `make scan-sim` | met |
 | four-state reset simulation | no unknown control output | RTL, synthesized and final netlists pass | pass | `make reset-sim`, `reset-sim-final` | met |
 | shift-mode hold exception | proved | 7 first stages, SE held at 1, D ignored | the same | `make shift-exception` | met |
-| timing views | never more optimistic than the derated timer | 0 optimistic arcs; at most 8.8 ps pessimistic (bound 15, derived in the integration notes) | optimistic by up to 57 ps | `make check-views` | met |
+| timing views | never more optimistic than the derated timer | 0 optimistic arcs; at most 8.8 ps pessimistic (bound 15, derived in the integration notes); shift views with `scan_en` at 1 | the same, shift views with `scan_en` free | `make check-views` | met |
 | outline | at most 14,930 um2 | 172.80 x 86.40 um, 14,929.9 um2 | the same | sign-off goals | met |
-| utilization at start | 54% | 54.5% at floorplan; 58.9% routed (cells, taps and macros over the core) | 57.8% routed | check-floorplan, sign-off placement | met |
-| size | about 34,400 synthesized cells | 34,421 synthesized, 38,681 placed without fill, 6,146.5 um2 | 34,421, 37,428, 6,000.1 um2 | sign-off size and placement | met |
+| utilization at start | 54% | 54.5% at floorplan; 58.9% routed (cells, taps and macros over the core) | 54.5%, 58.9% | check-floorplan, sign-off placement | met |
+| size | about 34,400 synthesized cells | 34,421 synthesized, 38,687 placed without fill, 6,146.9 um2 | 34,421, 38,681, 6,146.5 um2 | sign-off size and placement | met |
 
 Hold-buffer area of the final database, by mode and corner (`make hold-buffers`). A buffer counts
 as needed where the hold slack through it is smaller than its own delay, so that the path would
 miss without it. This is an estimate, since removing one buffer also changes its neighbours' loads.
+Release 1.1 counted the shift figures with `scan_en` free, release 1.2 with `scan_en` at 1 as
+sign-off times shift.
 
 | release | corner | mode | hold buffers | area (um2) | share | needed | needed area (um2) | needed share |
 |---|---|---|---|---|---|---|---|---|
+| 1.2 | SS | func | 1,608 | 117.2 | 1.91% | 0 | 0.0 | 0.00% |
+| 1.2 | SS | shift | 1,608 | 117.2 | 1.91% | 5 | 0.4 | 0.01% |
+| 1.2 | FF | func | 1,608 | 117.2 | 1.91% | 410 | 29.9 | 0.49% |
+| 1.2 | FF | shift | 1,608 | 117.2 | 1.91% | 588 | 42.9 | 0.70% |
 | 1.1 | SS | func | 1,602 | 116.8 | 1.90% | 1 | 0.1 | 0.00% |
 | 1.1 | SS | shift | 1,602 | 116.8 | 1.90% | 24 | 1.7 | 0.03% |
 | 1.1 | FF | func | 1,602 | 116.8 | 1.90% | 417 | 30.4 | 0.49% |
@@ -93,49 +111,49 @@ miss without it. This is an estimate, since removing one buffer also changes its
 | 1.0 | FF | func | 1,770 | 129.0 | 2.15% | 723 | 52.7 | 0.88% |
 | 1.0 | FF | shift | 1,770 | 129.0 | 2.15% | 1,098 | 80.0 | 1.33% |
 
-Sign-off power on the workload is 75.2 mW in release 1.1, of which 59.9 mW is the register files'
+Sign-off power on the workload is 75.2 mW in release 1.2, of which 59.9 mW is the register files'
 Liberty internal power and the specified 2 mW each. Figures that rest on the register file's
 typical-only timing view (macro paths and the write offset) are estimates. Every run is recorded
-in [runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-10.
+in [runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-12.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 9bd9a2a. Run full-10 is one `make release FLOW_THREADS=11 SIGNOFF_CORES=11
-RUN_NAME=full-10` from a clean checkout of that commit, every stage from an empty build folder:
+Release 1.2 is commit 82756a4. Run full-12 is one `make release FLOW_THREADS=11 SIGNOFF_CORES=11
+RUN_NAME=full-12` from a clean checkout of that commit, every stage from an empty build folder:
 `make signoff` with `--record`, which writes the views, the whole sign-off run and the own checks,
 and then the whole sign-off run again with `--release`, which compares the figures with that
-record. The sign-off command refuses the two flags in one run. The final database of full-10 is
-byte-identical to those of trial-15 and run full-9 (an earlier build of 7d3e82e, cut off during
-sign-off when its machine was replaced), so the flow repeats across machines at 11 threads. The
-commits after 9bd9a2a change the README, doc/ and runs/, runs/signoff.csv (the record of full-10),
-doc/layout.png, and the review target `make drc-windows` (its window list and a path fix in
-scripts/drc_windows.py); no stage input.
+record. The sign-off command refuses the two flags in one run. Its final database is byte-identical
+to that of run full-11, an earlier build of 486cd73 that differed only in comments of the
+constraints and one line of flow/scan_chains.tcl. The commits after 82756a4 change the README, doc/ and runs/,
+runs/signoff.csv (the record of full-12), doc/layout.png, and the DRC review targets (`make
+drc-review` with its seed list, `make drc-screen`, scripts/drawn_windows.py and
+scripts/drc_screen.py, and the removal of `make drc-windows`); no stage input.
 
 - Signed off: `signoff run --record` printed `SIGNOFF PASS tge: 27 passed` and `signoff run
   --release` printed `SIGNOFF PASS tge: 28 passed`, the record check included, in both modes at SS,
   TT and FF, with signoff/pending empty. Not applicable there: lock (the clean checkout has no lock
   to compare), frozen views, antenna (no ASAP7 rules), rebuilt views, levels (one flat level) and
-  faults.
+  faults. The view manifest reads commit 82756a4, tree clean, run full-12.
 - The project's own checks all passed on the same build: the hand-off views and their check, the
   clock tree (the port register window included), the cell mix, the hold-buffer table, the clock
   slew, the offset table against runs/offsets.txt, the shift-mode exception, the scan shift through
   all eight chains, the four-state reset simulation on the RTL, synthesized and final netlists, and
   the return port simulation with its mutant.
+- DRC review, outside the release run (`make drc-review`): sign-off's DRC with the 26 seeds of
+  `drc_seeds` in the Makefile found 0 markers in every draw and drew all 162 windows between them.
+  The seeds were chosen from the draws of seeds 0 to 445 on the release 1.1 GDS, which release 1.2
+  repeats seed for seed ([runs/review_draws.rst](runs/review_draws.rst), with further mutant draws).
 - Open: one mutant of sign-off's control draw survives (19 of 20 caught). It inverts the reset term
   of the return port's clock-gate enable (`rd_valid | reset` in rtl/tge_return.sv). It changes no
   port, and the sign-off bench may not reach inside the design, so the sign-off draw cannot see it.
   The return port's unit testbench sees it (`make return-sim-mutant`: 5,266 misses).
-- Thin figures: setup at SS is +3.3 ps, hold at FF +3.2 ps in func and +1.8 ps in shift. The ECO's
-  last shift round read +3.7 ps of hold where sign-off reads +1.8 ps, on an input port path
-  (`rd_data[8]` into the return port). The ECO times the `scan_clk` ports against the clock arrival
-  of its own choice of register, not sign-off's; that the 1.9 ps gap lies there is not shown
-  ([runs/full_10.rst](runs/full_10.rst)).
-- DRC review, outside the release run: seeds 1 to 45 of sign-off's DRC on the release GDS found 0
-  markers in every draw, but drew only 145 of the 162 windows together with seed 0. The 17 never
-  drawn lie over the register files, along the east edge and in the empty corners; the platform's
-  KLayout deck on each of them (`make drc-windows`) found no marker of a judged rule. That stand-in
-  is not sign-off, so the DRC of those 17 windows stays open for sign-off's deck
-  ([runs/review_draws.rst](runs/review_draws.rst), with the mutants over two more seeds).
+- Thin figures: setup at SS is +3.3 ps, and hold at FF +3.2 ps in func and +3.0 ps in shift. The
+  ECO repairs setup to 2 ps and hold to 3 ps and then stops, so these margins are what it leaves.
+
+Release 1.1 (commit 9bd9a2a, run full-10) passed sign-off with `--record` (27 passed) and
+`--release` (28 passed). Its shift hold at FF was +1.8 ps where its ECO had read +3.7 ps, and its
+DRC review drew 145 of the 162 windows with sign-off's deck (seeds 0 to 45), the other 17 only with
+the platform's deck. Both are closed in release 1.2.
 
 Release 1.0 (commit a12d6a2, run full-6) stays buildable from its commit. Its Liberty views carried
 no on-chip variation and were optimistic against the derated timer by up to 57 ps on input setup,
@@ -193,8 +211,8 @@ and the proof of the shift-mode exception on the placed database.
 | `make release` | `make signoff` with `SIGNOFF_FLAGS=--record`, then `signoff run --release` against that record: the release build |
 | `make views`, `make check-views` | the hand-off views and their check |
 | `make clock-tree`, `make clock-slew`, `make transitions` | the clock-tree targets, the clock pin transitions against the SDC limit, and a census of input pin transitions |
-| `make drc-review` | sign-off's DRC on further window draws of the current build, outside `make signoff` |
-| `make drc-windows` | the platform's KLayout deck on the windows that no draw reached (`drc_windows` in the Makefile), judged against the rules that mark in the passed draws |
+| `make drc-review` | sign-off's DRC on the seeds of `drc_seeds`, which draw every window of the current build between them, outside `make signoff` |
+| `make drc-screen SCREEN="FIRST LAST"` | the windows that each seed in the range draws, read from the window files of sign-off's DRC, which is stopped before its deck runs; for choosing `drc_seeds` only |
 | `make offsets`, `make offsets-update` | the offset table of the final database against runs/offsets.txt, and its replacement |
 | `make hold-buffers` | the hold-buffer table by mode and corner |
 | `make shift-exception` | the proof of the shift-mode hold exception on the final database |
