@@ -33,8 +33,8 @@ reference register of the ports       ``u_front.u_scheduler.``     ``u_front.u_d
 
 In func both views leave every register clocked and read the same worst hold (+3.16 ps). In
 shift the SDC helper chose the ports' reference register among the 653 registers that kept a
-clock, one 1.38 ps later at FF than sign-off's choice, and the registers behind the gates had no hold check
-at all. The ECO's shift hold was therefore read on another set of paths than sign-off's.
+clock, one 1.38 ps later at FF than sign-off's choice, and the registers behind the gates had no
+hold check at all. The ECO's shift hold was therefore read on another set of paths than sign-off's.
 
 The ECO freed ``scan_en`` for its shift hold view, and the hold-buffer check and the shift views
 did the same. The reason given was that OpenSTA drops the SE-low hold check of a scan flop's D
@@ -81,10 +81,11 @@ Run full-12
 -----------
 
 Run full-12 is ``make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-12`` from a clean
-checkout of 82756a4, every stage from an empty build folder. Every stage database is full-11's byte
-for byte, the final one included, and the GDS is the same but for the dates of its stream headers
+checkout of 82756a4, every stage from an empty build folder. Its tree, routed and final databases
+are full-11's byte for byte, and its GDS is the same but for the dates of its stream headers
 (scripts/gds_same.py). Sign-off printed ``SIGNOFF PASS tge: 27 passed`` with ``--record`` and
-``SIGNOFF PASS tge: 28 passed`` with ``--release``, with signoff/pending empty, and every own check passed.
+``SIGNOFF PASS tge: 28 passed`` with ``--release``, with signoff/pending empty, and every own
+check passed.
 
 Sign-off, release 1.2 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,14 +108,14 @@ worst data pin, SS                 141.5 ps, 3,309 pins over 100 ps        141.5
 view pessimism, worst              8.8 ps                                  8.8 ps
 =================================  ======================================  ======================================
 
-The clock-tree, offset, clock-slew, IR-drop and power figures are release 1.1's, because the tree
-and the routed layout are the same. The worst setup path is still the one from
+The clock-tree, offset, clock-slew and IR-drop figures equal release 1.1's, and the power differs
+by 0.001 mW, because the tree and the routed layout are the same. The worst setup path is still the one from
 ``u_front.u_gen_b.buffer_head[48]`` to the clock-gate enable of entry 2 of ``u_front.g_queue[15]``.
 
 The shift hold that remains at sign-off, +3.03 ps, is the ECO's 3 ps margin. The second shift
 round read its own repairs on estimates, as the first round does, at +3.0 ps, and sign-off read
-them at +3.03 ps. The DRC review of release 1.2, which drew every window, is
-in `review draws <review_draws.rst>`_.
+them at +3.03 ps. The DRC review of release 1.2, which drew every window, is in
+`review draws <review_draws.rst>`_.
 
 Not run on full-12: the mutant draws of seeds 2 and 3, which are recorded on the same RTL and
 testbench (but for comments) in `review draws <review_draws.rst>`_, and any die-level timing with
