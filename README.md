@@ -124,8 +124,8 @@ RUN_NAME=full-12` from a clean checkout of that commit, every stage from an empt
 and then the whole sign-off run again with `--release`, which compares the figures with that
 record. The sign-off command refuses the two flags in one run. Its final database is byte-identical
 to that of run full-11, an earlier build of 486cd73 that differed only in comments of the
-constraints and one line of flow/scan_chains.tcl. The commits after 82756a4 change the README, doc/ and runs/,
-runs/signoff.csv (the record of full-12), doc/layout.png, and the DRC review targets (`make
+constraints and one line of flow/scan_chains.tcl. The commits after 82756a4 change the README,
+doc/ and runs/, runs/signoff.csv (the record of full-12), doc/layout.png, and the DRC review targets (`make
 drc-review` with its seed list, `make drc-screen`, scripts/drawn_windows.py and
 scripts/drc_screen.py, and the removal of `make drc-windows`); no stage input.
 
@@ -141,8 +141,9 @@ scripts/drc_screen.py, and the removal of `make drc-windows`); no stage input.
   the return port simulation with its mutant.
 - DRC review, outside the release run (`make drc-review`): sign-off's DRC with the 26 seeds of
   `drc_seeds` in the Makefile found 0 markers in every draw and drew all 162 windows between them.
-  The seeds were chosen from the draws of seeds 0 to 445 on the release 1.1 GDS, which release 1.2
-  repeats seed for seed ([runs/review_draws.rst](runs/review_draws.rst), with further mutant draws).
+  The seeds were chosen from the draws of seeds 0 to 445 on the release 1.1 GDS, and each of them
+  drew the same windows on the release 1.2 database, run on run full-11's copy of it
+  ([runs/review_draws.rst](runs/review_draws.rst), with further mutant draws).
 - Open: one mutant of sign-off's control draw survives (19 of 20 caught). It inverts the reset term
   of the return port's clock-gate enable (`rd_valid | reset` in rtl/tge_return.sv). It changes no
   port, and the sign-off bench may not reach inside the design, so the sign-off draw cannot see it.
