@@ -31,7 +31,7 @@ ci:
 .PHONY: help bench mutants early model ci
 
 # DRC window draws outside make signoff
-# the seeds are those that a screen of seeds 0 to 445 chose to draw all 162 windows between them
+# seeds chosen from the draws of seeds 0 to 445 so that between them they draw all 162 windows
 drc_seeds = 0 1 6 17 19 36 38 43 45 78 79 87 96 120 121 133 135 197 257 259 306 334 351 354 366 440
 drc-review:
 	bash scripts/drc_review.sh $(drc_seeds)

@@ -1,4 +1,4 @@
-import argparse, os, pathlib, shutil, signal, subprocess, time
+import argparse, os, pathlib, shutil, signal, subprocess, sys, time
 from concurrent.futures import ProcessPoolExecutor
 
 from drawn_windows import windows
@@ -33,9 +33,12 @@ parser.add_argument("last", type=int)
 parser.add_argument("--jobs", type=int, default=4)
 arguments = parser.parse_args()
 os.chdir(pathlib.Path(__file__).resolve().parent.parent)
+failed = 0
 with ProcessPoolExecutor(arguments.jobs) as pool:
     for seed, result in pool.map(draw, range(arguments.first, arguments.last + 1), chunksize=1):
         if isinstance(result, str):
             print(f"seed {seed}: FAIL {result}", flush=True)
+            failed += 1
         else:
             print(f"seed {seed}: " + " ".join(f"{column},{row}" for column, row in result[2]), flush=True)
+sys.exit(1 if failed else 0)
