@@ -236,9 +236,10 @@ total                     8,355
 The SDFH flops have only an inverting output, so the data inverts at every stage, and a chain of
 odd length returns its input inverted. Each chain ends on a flop that resets, so every
 ``scan_out`` bit is known after a reset. In shift the register file clocks toggle with
-``scan_clk`` and their enables follow scan data, so the buffer contents are lost and a core reset
-is needed after scan. The flow writes the order of every chain to build/tge/cts/scan_chains.txt, and
-``make scan-sim`` shifts through every chain of the final netlist.
+``scan_clk`` and their enables follow scan data, so the buffer contents are lost. Every flop holds
+scan data after a shift, so both resets are needed after scan. The flow writes the order of every
+chain to build/tge/cts/scan_chains.txt, and ``make scan-sim`` shifts through every chain of the
+final netlist.
 
 Timing model
 ============

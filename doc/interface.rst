@@ -252,12 +252,17 @@ read after write                       a read whose header is sampled 24 or more
                                        written value
 write after write                      a write whose header is sampled 1 to 3 ``clk_ring`` edges
                                        after the closing idle of a taken write is refused, one
-                                       sampled 6 or more edges after it is taken
+                                       sampled 6 or more edges after it is taken. A taken write
+                                       that a core reset drops leaves nothing pending (section
+                                       Resets at the ports).
 =====================================  ==============================================================
 
 Between these bounds either outcome is correct. A read that comes sooner after a write returns
 the old value or the new one, and a write that comes 4 or 5 edges after a taken write is taken or
 refused.
+
+After a ring reset, the mirror age and read after write bounds hold for reads whose header is
+sampled from the 16th ``clk_ring`` edge after ``rst_ring_n`` rises.
 
 Resets at the ports
 ===================
@@ -281,7 +286,8 @@ core reset seen in the ring domain         ``STATUS[0]`` reads 0, and write fram
                                            the pin falls to the 2nd edge after it rises are
                                            refused. A write whose status byte comes earlier,
                                            from the 3rd edge after the pin falls, may be refused
-                                           too.
+                                           too. A taken write whose closing idle is sampled then
+                                           is dropped and leaves no write pending.
 ``rst_core_n`` rises                       ``desc_ready`` is 1 after the 2nd ``clk_core`` edge,
                                            so a descriptor offered in the first cycle after the
                                            reset is accepted at the 3rd edge. The drain window of
@@ -297,7 +303,8 @@ core reset seen in the ring domain         ``STATUS[0]`` reads 0, and write fram
                                            idle, is the first that can be taken. A run that starts
                                            before that idle is discarded whole and not forwarded.
                                            The mirrors hold their reset values until the first
-                                           publication, at the 5th edge.
+                                           publication, at the 5th edge, which can carry values
+                                           from before the reset.
 =========================================  ======================================================
 
 A transfer that completes at the 2nd ``clk_core`` edge after ``rst_core_n`` falls, or earlier, is
@@ -379,11 +386,17 @@ frame passing through the node           cut, and the part already forwarded is 
 write frame taken, not yet applied       lands in the core if its closing idle was sampled
                                          before the 3rd ``clk_ring`` edge after the pin
                                          fell, and is lost otherwise
-status publication in progress           abandoned, the mirrors show their reset values
-                                         until the first publication after the reset
+status publication in progress           completed by the first publication after the
+                                         reset, at the 5th ``clk_ring`` edge, with the
+                                         snapshot that the core held across the reset. A
+                                         read whose header is sampled before the 16th edge
+                                         after the pin rises can return a value from before
+                                         the reset.
 descriptor, request, return and tile     not affected
 transfers
 =======================================  ===================================================
 
 When both resets overlap, each domain behaves as under its reset alone, and a write in flight is
-lost.
+lost. If the core reset is asserted when the ring reset ends, the mirrors keep their reset values
+until the core's first publication after its reset, within the mirror age bound from the end of
+that reset.

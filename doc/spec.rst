@@ -108,9 +108,9 @@ where the end-of-row flag comes from a registered column count, so the loop is a
 compare and a select that close on themselves every cycle. The row start of the next row is the
 current row start plus row_stride. The bank fold sits one stage behind the loop.
 
-Each generator keeps a two-entry output buffer of folded lines, so the bank queues have no
-combinational path back into the loop. A generator takes a new descriptor once it has generated
-every line of the previous one.
+Each generator keeps a two-entry first-in first-out buffer of folded lines, so it pushes its lines
+in walk order, and the bank queues have no combinational path back into the loop. A generator
+takes a new descriptor once it has generated every line of the previous one.
 
 Slots are allocated by one generator at a time. The allocation turn starts at A after reset and
 passes to the other generator in the cycle after the holder has generated the last line of its
@@ -534,8 +534,10 @@ Ring reset alone
 
 A ring reset returns the ring node, the ring side of both handshakes, the mirrors and
 ``REFUSED_WRITES`` to their reset values. The mirrors reset to the core's default values
-(``FOLD_MASK`` 0x3f, ``AGE_LIMIT`` 8, everything else 0) and are refreshed by the first
-publication, at the 5th ``clk_ring`` edge after the pin rises (6th with a late synchronizer).
+(``FOLD_MASK`` 0x3f, ``AGE_LIMIT`` 8, everything else 0) and are loaded by the first
+publication, at the 5th ``clk_ring`` edge after the pin rises (6th with a late synchronizer). The
+core does not see the ring reset, so that publication carries the snapshot that the core held
+across the reset. The next one, by the 14th edge, carries a current snapshot.
 Core traffic continues unaffected, and the core's configuration registers keep their values.
 
 After the reset the node forwards nothing and takes nothing until it has sampled an idle cycle on
@@ -544,7 +546,9 @@ whose closing idle was sampled before the reset reached the node's registers has
 whole and lands in the core. Any other write in flight is lost.
 
 When both resets overlap, each domain behaves as under its reset alone, and a write in flight is
-lost.
+lost. If the core reset is asserted when the ring reset ends, the mirrors keep their reset values
+until the core's first publication after its reset, within the mirror age bound from the end of
+that reset.
 
 Minimum reset lengths
 ---------------------
@@ -574,7 +578,8 @@ shift     1            1          scan_clk at both roots
 Scan is full. Every flop except the macro contents is a scan flop, stitched by the flow into 8
 chains between ``scan_in`` and ``scan_out``. In the RTL ``scan_in`` is unused and ``scan_out``
 is tied low. In ``shift`` the macro clocks toggle with ``scan_clk`` and the macro enables follow
-scan data, so the buffer contents are lost and a core reset is needed after scan.
+scan data, so the buffer contents are lost. Every flop holds scan data after a shift, so both
+resets are needed after scan.
 
 =========  ============  =====================================================
 Chain      Domain        Contents
