@@ -31,4 +31,5 @@ cells and 2,304 tap cells beside the 8 macros. The remaining distance to 47,000 
 adding logic.
 
 The planned size was corrected after this study to the synthesized size at depth 6, about 34,400
-cells, with a sign-off ceiling of twice that (68,800). The frozen RTL synthesizes to 34,421 cells.
+cells, which is the setting ``cells`` of the limits; sign-off allows 1.5 times that (51,600). The
+frozen RTL synthesizes to 34,421 cells.

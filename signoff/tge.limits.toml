@@ -4,8 +4,8 @@ kind = "block"
 kit = "asap7"
 
 # The estimate of 47,000 instances was corrected after trial synthesis to 34,400 synthesized cells at
-# QUEUE_DEPTH 6, the top of its range. The setting is twice the corrected size.
-cells = 68800
+# QUEUE_DEPTH 6, the top of its range. The setting is that planned size.
+cells = 34400
 
 [limits]
 ir_drop_pct = 3.0
