@@ -45,7 +45,7 @@ drc-screen:
 # full sign-off
 # write the views and their manifest before the sign-off command, because SIGNOFF_FLAGS=--record writes
 # runs/signoff.csv and the manifest must see the checkout as committed. a miss in one check does not stop the others.
-own_checks := check-views clock-tree cell-mix hold-buffers clock-slew offsets shift-exception scan-sim reset-sim reset-sim-final return-sim return-sim-mutant
+own_checks := check-views clock-tree clock-tree-cases cell-mix hold-buffers clock-slew offsets shift-exception scan-sim reset-sim reset-sim-final return-sim return-sim-mutant
 SIGNOFF_FLAGS ?=
 
 signoff: finish

@@ -5,7 +5,7 @@ offset_table := runs/offsets.txt
 # inputs of each stage
 cts_inputs := $(tge)/place/tge.odb flow/cts.tcl flow/gate_taps.tcl flow/scan_chains.tcl flow/balance.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
 route_inputs := $(tge)/cts/tge.odb flow/route.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
-eco_inputs := $(tge)/route/tge.odb flow/eco.tcl flow/port_reference.tcl scripts/corner_liberty.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(gate_libraries)
+eco_inputs := $(tge)/route/tge.odb flow/eco.tcl flow/write_clocks.tcl flow/port_reference.tcl scripts/corner_liberty.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(gate_libraries)
 finish_inputs := $(tge)/eco/tge.odb flow/finish.tcl
 views_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef flow/views.tcl scripts/view_reference.tcl scripts/corner_liberty.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(gate_libraries)
 offsets_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/offset_table.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(gate_libraries)
@@ -90,10 +90,25 @@ check-views: views
 .PHONY: check-views
 
 # own checks on the final layout, one session a corner
-clock-tree: finish
+# clock-tree targets: one session a corner writes the sink arrivals, which tclsh judges
+clock_arrivals := $(foreach corner,$(corners),$(tge)/final/clock_arrivals_$(corner).txt)
+
+$(tge)/final/tge.spef: $(tge)/final/tge.odb ;
+
+$(tge)/final/clock_arrivals_%.txt: $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/clock_tree.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc | $(gate_libraries)
+	@rm -f $@
+	@TGE_CORNER=$* $(openroad) -log $(tge)/final/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null \
+		|| { tail -5 $(tge)/final/clock_tree_$*.log; echo "FAIL $* clock tree: no arrivals"; rm -f $@; exit 1; }
+
+clock-tree: finish $(clock_arrivals)
 	@status=0; for corner in $(corners); do \
-		TGE_CORNER=$$corner $(openroad) -log $(tge)/final/clock_tree_$$corner.log scripts/clock_tree.tcl > /dev/null || status=1; \
-		grep -E '^(PASS|FAIL)' $(tge)/final/clock_tree_$$corner.log; \
+		tclsh scripts/clock_limits.tcl $(tge)/final/clock_arrivals_$$corner.txt $$corner || status=1; \
+	done; exit $$status
+
+# the offset check must fail on copies of the arrivals with one wclk pin moved past 100 ps, either way
+clock-tree-cases: finish $(clock_arrivals)
+	@status=0; for corner in $(corners); do \
+		tclsh scripts/clock_cases.tcl $(tge)/final/clock_arrivals_$$corner.txt $$corner $(tge)/final/clock_cases || status=1; \
 	done; exit $$status
 
 cell-mix: finish
@@ -142,8 +157,8 @@ $(tge)/final/offsets.txt: $(tge)/stamps/offsets.sha
 	done
 	@{ echo "Scheduled clock offsets of the final database, written by 'make offsets-update' (scripts/offset_table.tcl) and checked against it by 'make offsets'. Do not edit."; \
 	  echo; \
-	  echo "| sink group | corner | offset (ps) | path served | slack with the offset (ps) | slack without it (ps) |"; \
-	  echo "|---|---|---|---|---|---|"; \
+	  echo "| sink group | corner | offset, group mean (ps) | worst pin offset (ps) | path served | slack with the offset (ps) | slack without it (ps) |"; \
+	  echo "|---|---|---|---|---|---|---|"; \
 	  cat $(foreach corner,$(corners),$(@D)/offset_$(corner).txt); } > $@.new
 	@mv $@.new $@
 
@@ -155,7 +170,7 @@ offsets-update: $(tge)/final/offsets.txt
 
 .PHONY: offsets-update
 
-.PHONY: cts route eco finish views clock-tree cell-mix clock-slew offsets
+.PHONY: cts route eco finish views clock-tree clock-tree-cases cell-mix clock-slew offsets
 
 # floorplan picture of the final database: register files, cells by unit, pin bands
 layout-picture: finish

@@ -37,6 +37,19 @@ foreach corner {SS FF} {
     close $file
 }
 unset env(TGE_COMPARE)
+
+# write clocks near the offset limit, listed in the first round only
+# the list is read in a session of its own, at SS alone, because with SS and FF together the early arrival is FF's.
+set write_clock_gates {}
+if {$pass eq "func_1"} {
+    set env(TGE_DATABASE) $input
+    set env(TGE_SPEF) $spef
+    set env(TGE_WRITE_CLOCKS) $build/eco/write_clocks.txt
+    exec openroad -no_init -exit -threads 1 -log $build/eco/write_clocks.log flow/write_clocks.tcl >& /dev/null
+    set file [open $env(TGE_WRITE_CLOCKS)]
+    set write_clock_gates [split [string trim [read $file]] \n]
+    close $file
+}
 dict for {clock pick} $picks(SS) {
     set reference($clock) [dict get $pick pin]
     set hold_shift($clock) [expr {[dict get $picks(FF) $clock early] - [dict get $picks(FF) $clock other_early]}]
@@ -114,7 +127,7 @@ scan_enable_free 0
 set hold_margin 3
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0} {
+if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0 && ![llength $write_clock_gates]} {
     utl::info FLW 50 "$pass: no misses after routing, nothing to change"
     write_db $output
     exit
@@ -188,6 +201,19 @@ repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap
 utl::info FLW 57 [format "%s: setup %.1f ps and hold %.1f ps as this session reads them after the repair" $pass \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# write clock delays
+# each listed gate gets a buffer ahead of its clock pin, which delays its wclk by about 10 ps at SS.
+# the buffers go in after the repair, which would read the tap net without its extracted wire. the second round reads both.
+foreach entry $write_clock_gates {
+    lassign $entry name offset
+    set gate [$block findInst $name]
+    set location [lmap coordinate [$gate getLocation] {expr {double($coordinate) / $dbu}}]
+    insert_buffer -net [[[$gate findITerm CLK] getNet] getName] -load_pins [get_pins $name/CLK] -buffer_cell BUFx4f_ASAP7_75t_SL \
+        -location $location -buffer_name write_clock_delay_ -net_name write_clock_delay_net_
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    utl::info FLW 58 "$pass: $name drives a wclk $offset ps from the flop mean at SS, delayed by a buffer"
+}
 
 # only new and resized cells move
 set locked {}

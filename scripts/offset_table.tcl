@@ -5,7 +5,7 @@ set build [expr {[info exists ::env(TGE_BUILD)] ? $::env(TGE_BUILD) : "build/tge
 # so two values that print alike at 0.1 ps agree, and -0.0 equals +0.0.
 if {![info exists ::env(TGE_CORNER)]} {
     lassign $argv regenerated committed
-    set fields {offset "path served" "slack with the offset" "slack without it"}
+    set fields {"group offset" "worst pin offset" "path served" "slack with the offset" "slack without it"}
     set number {[-+]?[0-9]+(?:\.[0-9]+)?}
     set misses 0
     foreach side {regenerated committed} {
@@ -21,7 +21,7 @@ if {![info exists ::env(TGE_CORNER)]} {
             }
             set cells [lmap cell [split $inside |] {string trim $cell}]
             set key "[lindex $cells 0] at [lindex $cells 1]"
-            if {[llength $cells] != 6 || [dict exists $rows($side) $key]} {
+            if {[llength $cells] != 7 || [dict exists $rows($side) $key]} {
                 puts "FAIL offsets: unreadable or repeated row in the $side table: $line"
                 incr misses
                 continue
@@ -86,24 +86,41 @@ proc arrival {pin} {
 
 # flops and the register files' write clocks
 set flop_times {}
-set write_times {}
-set write_pins {}
 foreach pin [all_registers -clock_pins -clock clk_core] {
     if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend flop_times [arrival $pin]
     }
 }
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+
+# each register file's offset and the slack at its write inputs
+# the slack without the offset is derived from the slack with it, macro by macro, because moving the capture edge
+# by the offset moves hold slack by the same amount and setup slack by the opposite.
+set offsets {}
+set worst {}
+set hold {}
+set setup {}
+set hold_without {}
+set setup_without {}
 foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
     set name [get_full_name $macro]
-    lappend write_times [arrival [get_pins $name/wclk]]
-    lappend write_pins {*}[get_pins $name/w*_in*]
+    set offset [expr {[arrival [get_pins $name/wclk]] - $flop_mean}]
+    lappend offsets $offset
+    if {$worst eq "" || abs($offset) > abs([lindex $worst 1])} {
+        set worst [list $name/wclk $offset]
+    }
+    set pins [get_pins $name/w*_in*]
+    set macro_hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+    set macro_setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+    lappend hold $macro_hold
+    lappend setup $macro_setup
+    lappend hold_without [expr {$macro_hold + $offset}]
+    lappend setup_without [expr {$macro_setup - $offset}]
 }
-set offset [expr {[tcl::mathop::+ {*}$write_times] / [llength $write_times] - [tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+set group_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 
-# derive the slack without the offset from the slack with it, because moving the capture edge by the offset moves hold slack by the same amount and setup slack by the opposite
-set hold [tcl::mathfunc::min {*}[lmap pin $write_pins {get_property $pin slack_min}]]
-set setup [tcl::mathfunc::min {*}[lmap pin $write_pins {get_property $pin slack_max}]]
 set row [open $build/final/offset_$corner.txt w]
-puts $row [format "| register-file write clocks (%d wclk) | %s | %+.1f | write stage to wdata_in, wmask_in, waddr_in, wen_in | hold %+.1f, setup %+.1f | hold %+.1f, setup %+.1f |" \
-    [llength $write_times] $corner $offset $hold $setup [expr {$hold + $offset}] [expr {$setup - $offset}]]
+puts $row [format "| register-file write clocks (%d wclk) | %s | %+.1f | %+.1f at %s | write stage to wdata_in, wmask_in, waddr_in, wen_in | hold %+.1f, setup %+.1f | hold %+.1f, setup %+.1f |" \
+    [llength $offsets] $corner $group_offset [lindex $worst 1] [lindex $worst 0] \
+    [tcl::mathfunc::min {*}$hold] [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold_without] [tcl::mathfunc::min {*}$setup_without]]
 close $row
