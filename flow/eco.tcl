@@ -203,7 +203,7 @@ utl::info FLW 57 [format "%s: setup %.1f ps and hold %.1f ps as this session rea
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # write clock delays
-# each listed gate gets a buffer ahead of its clock pin, which delays its wclk by about 10 ps at SS.
+# each listed gate gets a buffer ahead of its clock pin, which delays its wclk by about 14 ps at SS.
 # the buffers go in after the repair, which would read the tap net without its extracted wire. the second round reads both.
 foreach entry $write_clock_gates {
     lassign $entry name offset
