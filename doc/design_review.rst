@@ -94,8 +94,9 @@ Grapefruit-TGE Specification includes all of the fixes.
        mean, outside the 30 ps window for registers on port paths.
      - The read clock is not advanced unless placed timing needs it. The write clocks are
        advanced for macro input hold. The port registers get a balanced branch of their own.
-     - ``scripts/clock_tree.tcl`` and ``scripts/offset_table.tcl`` on the clock-tree and routed
-       databases, sign-off clocks check
+     - ``scripts/clock_tree.tcl`` with ``scripts/clock_limits.tcl`` (each write clock within
+       100 ps either way) and ``scripts/offset_table.tcl`` on the final database, sign-off
+       clocks check
    * - DR-11
      - low
      - With width 2, row 7 of tile (g, 1) returns before that of (g, 0), and "oldest complete

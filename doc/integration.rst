@@ -8,7 +8,7 @@ carries 64 copies of it. Each copy is the hardened ASAP7 level ``tge``, one flat
 wide interfaces face the channel switch on the north edge. The register ring, the clocks, the
 resets and scan are on the west edge. The function behind the ports is given in Grapefruit-TGE
 Specification and the transfers in Grapefruit-TGE Interface. The block is signed off on the database
-of run full-12 (release 1.2), and every measured figure stands in a table or sentence that names its
+of run full-13 (release 1.3), and every measured figure stands in a table or sentence that names its
 run.
 
 Outline and pins
@@ -116,7 +116,8 @@ Each domain's root has a clock mux (``u_core_clock_mux``, ``u_ring_clock_mux``) 
 pin, which selects ``scan_clk`` when ``scan_mode`` is 1. The muxes are not glitch-free, so
 ``scan_mode`` must be static within a mode. A BUFx16f_ASAP7_75t_SL (``core_clock_root``) drives the
 ``clk_core`` tree from its mux. Every clock gate takes ``scan_en`` as its test enable, and the write
-clocks of the register files are advanced by a scheduled offset of at most 100 ps.
+clocks of the register files are advanced by a scheduled offset, each within 100 ps of the
+register mean.
 
 The port budgets are counted from the mean clock arrival at the block's port registers. The die's
 tree must therefore deliver ``clk_core`` to the channel switch's registers at the block's
@@ -352,7 +353,7 @@ the driver's table, without derate and without the wire.
 The scalar arcs have no transition axis. The early paths of every view are timed with an ideal
 edge at the pins, and the late paths with the slowest edge that the specified BUFx4_ASAP7_75t_R
 gives at the first pins behind each port. The views hold for any transition at the pins up to that
-edge, which is at most 34.2 ps (SS), 23.7 ps (TT) and 18.3 ps (FF), on ``rd_valid`` (runs full-10 and full-12;
+edge, which is at most 34.2 ps (SS), 23.7 ps (TT) and 18.3 ps (FF), on ``rd_valid`` (runs full-10, full-12 and full-13;
 34.8 ps at SS in run full-8, 24.8 ps at SS on ``rd_data[24]`` in run full-6).
 
 The shift views hold ``scan_en`` at 1, as sign-off does, and so does the reference session. Every
@@ -402,7 +403,7 @@ than 15 ps. The bound follows from what the views cannot represent:
   driver's edge does. The first cells are BUFx2, BUFx8 and the AO22x2 clock muxes, whose delay in
   the kit's tables rises by at most 0.385 ps per ps of input transition up to 40 ps at SS, at any
   load of the tables (the slope falls as the transition grows). With at most 34.8 ps at the first
-  pins (run full-8; 34.2 ps in runs full-10 and full-12), an early path is at most 0.385 x 34.8 = 13.4 ps too fast. Hold arcs take this on the data pin, and setup arcs, resets and
+  pins (run full-8; 34.2 ps in runs full-10, full-12 and full-13), an early path is at most 0.385 x 34.8 = 13.4 ps too fast. Hold arcs take this on the data pin, and setup arcs, resets and
   the early clock-to-output on the clock pin. The late paths add the degradation of the port's own
   wire once more, below 1 ps.
 
@@ -416,11 +417,11 @@ the copy::
     python3 scripts/check_views.py --views /tmp/views_low
 
 It reports ``FAIL func SS: setup arc of desc_data[5] (rise) is optimistic by 1.674 ps`` on the
-database of run full-12, as on runs full-10 and full-8 (1.677 ps on run full-6), besides the changed
-checksum.
+database of trial-16, whose final database is run full-13's, as on runs full-12, full-10 and full-8
+(1.677 ps on run full-6), besides the changed checksum.
 
-Pessimism of the views against the timer on the database of run full-12, in ps (``make
-check-views`` of that run, which gave the same figures on run full-10). The last column gives the same comparison for the release 1.0 views
+Pessimism of the views against the timer on the database of run full-13, in ps (``make
+check-views`` of that run, which gave the same figures on runs full-12 and full-10). The last column gives the same comparison for the release 1.0 views
 on the database of run full-6 (one view per corner, without derates), where a negative figure is
 optimistic:
 
@@ -452,57 +453,60 @@ What the views do not represent:
 Measured figures
 ================
 
-The figures below are from run full-12, the release 1.2 build, with release 1.1 (run full-10)
+The figures below are from run full-13, the release 1.3 build, with release 1.2 (run full-12)
 beside them. The sign-off figures are from its whole ``signoff run``, and the clock and hold-buffer
 figures are from the project's checks on its final database. The two builds share their tree and
-routed databases and differ in the hold buffers of the ECO's shift rounds.
+routed databases; release 1.3's ECO adds a buffer ahead of the write clock gates of banks 0 and 1.
 
 =============================================  ==========================================  ==========================================  ======================
-Figure                                         Run full-12                                 Run full-10                                 Source
+Figure                                         Run full-13                                 Run full-12                                 Source
 =============================================  ==========================================  ==========================================  ======================
 sign-off                                       SIGNOFF PASS (``--record`` and              SIGNOFF PASS (``--record`` and              ``signoff run``
                                                ``--release``)                              ``--release``)
-setup WNS, func                                +3.3 ps SS, +140.2 ps TT, +210.4 ps FF      +3.3, +140.8, +210.4 ps                     ``signoff run``
-hold WNS, func                                 +18.2 ps SS, +10.3 ps TT, +3.2 ps FF        +18.1, +10.3, +3.2 ps                       ``signoff run``
-setup WNS, shift                               +470.3 ps SS, +581.5 ps TT, +641.8 ps FF    +470.3, +581.5, +641.0 ps                   ``signoff run``
-hold WNS, shift                                +18.2 ps SS, +10.3 ps TT, +3.0 ps FF        +18.1, +10.3, +1.8 ps                       ``signoff run``
-worst data transition (limit 160 ps)           141.5 ps at SS, 137.8 ps at FF              141.5, 137.8 ps                             ``make transitions``
+setup WNS, func                                +3.3 ps SS, +140.2 ps TT, +210.5 ps FF      +3.3, +140.2, +210.4 ps                     ``signoff run``
+hold WNS, func                                 +18.2 ps SS, +10.1 ps TT, +3.2 ps FF        +18.2, +10.3, +3.2 ps                       ``signoff run``
+setup WNS, shift                               +470.5 ps SS, +581.5 ps TT, +641.8 ps FF    +470.3, +581.5, +641.8 ps                   ``signoff run``
+hold WNS, shift                                +18.2 ps SS, +10.1 ps TT, +3.2 ps FF        +18.2, +10.3, +3.0 ps                       ``signoff run``
+worst data transition (limit 160 ps)           141.5 ps at SS, 137.8 ps at FF (trial-16,   141.5, 137.8 ps                             ``make transitions``
+                                               whose final database is full-13's)
 worst clock pin transition (limit 80 ps)       61.2 ps at SS                               61.2 ps                                     ``make clock-slew``
 static IR drop (limit 3% per rail)             2.56% (17.9 mV)                             2.56% (17.9 mV)                             ``signoff run``
 power on the workload                          75.2 mW, of which 59.9 mW in the register   75.2 mW                                     ``signoff run``
                                                files
-``clk_core`` insertion delay (limit 350 ps)    320.5 ps SS, 248.6 ps TT, 209.4 ps FF       the same                                    ``make clock-tree``
+``clk_core`` insertion delay (limit 350 ps)    320.6 ps SS, 248.6 ps TT, 209.4 ps FF       320.5, 248.6, 209.4 ps                      ``make clock-tree``
 port registers from their mean (limit 30 ps)   20.7 ps SS, 20.5 ps TT, 20.6 ps FF          the same                                    ``make clock-tree``
-skew outside scheduled offsets (limit 80 ps)   48.7 ps SS, 43.3 ps TT, 42.0 ps FF          the same                                    ``make clock-tree``
-write clock advance (limit 100 ps)             91.5 ps SS, 72.2 ps TT, 62.0 ps FF          the same                                    ``make clock-tree``
-cells                                          34,421 synthesized, 38,687 placed           34,421, 38,681                              ``signoff run``
+skew outside scheduled offsets (limit 80 ps)   48.9 ps SS, 43.3 ps TT, 42.0 ps FF          48.7, 43.3, 42.0 ps                         ``make clock-tree``
+``clk_ring`` skew (limit 80 ps)                16.4 ps SS, 10.6 ps TT, 7.6 ps FF           not measured                                ``make clock-tree``
+scheduled offset of each write clock, either   -94.9 ps SS, -74.7 ps TT, -65.2 ps FF       -101.2, -80.0, -68.8 ps                     ``make clock-tree``
+way (limit 100 ps)                             (worst pin)
+cells                                          34,421 synthesized, 38,692 placed           34,421, 38,687                              ``signoff run``
                                                without fill
-standard-cell area                             6,146.9 um2, 58.9% of the core with taps    6,146.5 um2, 58.9%                          ``signoff run``
+standard-cell area                             6,147.4 um2, 58.9% of the core with taps    6,146.9 um2, 58.9%                          ``signoff run``
                                                and macros
 =============================================  ==========================================  ==========================================  ======================
 
 The clock arrival that sign-off measures at the registers, which the port budgets count from, is
-300.8 ps (SS), 228.0 ps (TT) and 188.2 ps (FF) for ``clk_core``, 158.5, 116.8 and 93.8 ps for
-``clk_ring``, and 323.8, 243.5 and 199.1 ps for ``scan_clk`` (run full-12).
+300.8 ps (SS), 228.0 ps (TT) and 188.2 ps (FF) for ``clk_core``, 158.6, 116.8 and 93.8 ps for
+``clk_ring``, and 323.8, 243.5 and 199.1 ps for ``scan_clk`` (run full-13).
 
 The port registers spread 20.7 ps at SS around their own mean, within the 30 ps that Grapefruit-TGE
 Specification, section Clock tree, allows. The first release 1.1 build (run full-8) missed it at
 39.0 ps, with ungated registers of the return and read stages late; releases 1.1 and 1.2 balance the
 ungated registers' tree against the gated registers.
 
-Hold buffers of the final database, by mode and corner (``make hold-buffers``, run full-12). A
+Hold buffers of the final database, by mode and corner (``make hold-buffers``, run full-13). A
 buffer is counted as needed where the hold slack through it is smaller than its own delay, an
 estimate that leaves out the change of its neighbours' loads. Shift is timed with ``scan_en`` at 1.
-Release 1.1 had 1,602 buffers (116.8 um2, 1.90%), and release 1.0 had 1,770 (129.0 um2, 2.15%),
-of which 0.88% (func) and 1.33% (shift) were needed at FF.
+Release 1.2 had 1,608 buffers (117.2 um2, 1.91%), of which 0.49% (func) and 0.70% (shift) were
+needed at FF.
 
 ======  =====  ============  ==========  =======  ======  =================  ============
 Corner  Mode   Hold buffers  Area (um2)  Share    Needed  Needed area (um2)  Needed share
 ======  =====  ============  ==========  =======  ======  =================  ============
-SS      func   1,608         117.2       1.91%    0       0.0                0.00%
-SS      shift  1,608         117.2       1.91%    5       0.4                0.01%
-FF      func   1,608         117.2       1.91%    410     29.9               0.49%
-FF      shift  1,608         117.2       1.91%    588     42.9               0.70%
+SS      func   1,611         117.4       1.91%    0       0.0                0.00%
+SS      shift  1,611         117.4       1.91%    5       0.4                0.01%
+FF      func   1,611         117.4       1.91%    401     29.2               0.48%
+FF      shift  1,611         117.4       1.91%    582     42.4               0.69%
 ======  =====  ============  ==========  =======  ======  =================  ============
 
 Limitations and open items
@@ -510,7 +514,7 @@ Limitations and open items
 
 * The register file has no layout, so the GDS holds an empty ``fakeregfile_128x64`` cell that the
   die stream must fill.
-* Macro paths and the write clock advance rest on the register file's typical-only view and are
+* Macro paths and the write clock offsets rest on the register file's typical-only view and are
   estimates, at every corner and in every Liberty view.
 * Only func and shift are constrained, so a capture cycle (``scan_mode`` 1, ``scan_en`` 0) is not
   timed.

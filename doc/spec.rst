@@ -712,9 +712,9 @@ registers are not moved between leaves of the tree: such a move, to leaves that 
 mean, was withdrawn after run full-2, because it put registers from behind clock gates onto other
 gates' leaves and changed their enables. Only whole branches are balanced: the ungated register
 tree and the gated branches (below). ``make clock-tree`` measures the window: 20.7 ps at SS,
-20.5 ps at TT and 20.6 ps at FF in releases 1.1 and 1.2 (runs full-10 and full-12, which share
-their tree). The first build of release 1.1 (run full-8) missed it at 39.0, 34.0 and 31.4 ps, from
-ungated registers of the return and read stages that the ungated tree brought late.
+20.5 ps at TT and 20.6 ps at FF in releases 1.1 to 1.3 (runs full-10, full-12 and full-13, which
+share their tree). The first build of release 1.1 (run full-8) missed it at 39.0, 34.0 and
+31.4 ps, from ungated registers of the return and read stages that the ungated tree brought late.
 
 The clock muxes are placed at their clock pins. A BUFx16f_ASAP7_75t_SL (``core_clock_root``) at
 the output of the ``clk_core`` mux drives the root, because the AO22 mux alone gives a slow edge
@@ -724,7 +724,12 @@ they are not cloned. Each macro clock pin has its own gate, an ICGx8DC_ASAP7_75t
 the 25 fF macro clock pin an ICGx1 gives an edge of about 390 ps and an ICGx4 up to 88 ps at SS,
 over the clock transition limit. These 16 gates are left off the tree while it is built and are
 then hung on the tree buffer output whose arrival, with the gate delay, puts the macro pin at the
-wanted time.
+wanted time. A tap is chosen for its arrival and its distance together, so the eight write clocks
+do not share one arrival: they spread over about 20 ps at SS. The ECO's first round therefore
+measures each ``wclk`` on the routed database at SS, in a session of its own
+(flow/write_clocks.tcl), and puts a BUFx4f_ASAP7_75t_SL (``write_clock_delay_*``) ahead of the
+clock pin of each write gate whose ``wclk`` arrives more than 95 ps before the flop mean, 5 ps
+inside the limit on scheduled offsets. The buffer delays that pin by about 14 ps at SS.
 
 The tree builder gives the 613 ungated registers a tree of their own and delays its root with a
 chain of buffers to the arrival of the clock gates' pins, not of the registers behind the gates. In
@@ -732,10 +737,10 @@ run full-8 the ungated registers then arrived 10 to 40 ps after the register mea
 average), and the port registers among them up to 39 ps after the mean of the port registers.
 When the mean of the ungated registers lies more than 10 ps from that of the gated ones, the highest
 buffer that drives ungated registers alone is hung again, by its input, on the tree buffer output
-that brings the two means together; taps in its own subtree are left out. In runs full-10 and
-full-12 the estimate after the tree read 8.6 ps and left the buffer in place, and the global-route parasitics
-read 16.6 ps, after which the buffer was hung from the last net of the delay chain on a net of the
-tree's first level (flow logs of the tree and balance steps).
+that brings the two means together; taps in its own subtree are left out. In runs full-10, full-12
+and full-13 the estimate after the tree read 8.6 ps and left the buffer in place, and the
+global-route parasitics read 16.6 ps, after which the buffer was hung from the last net of the
+delay chain on a net of the tree's first level (flow logs of the tree and balance steps).
 
 The tree builder also balances a gated branch against the free ones only coarsely. After the macro
 gates are hung, every other clock gate whose registers arrive more than 25 ps from the register mean
@@ -744,14 +749,18 @@ placement estimate, then in a session of its own on global-route parasitics of t
 a long wire below a gate shows. In run full-7 the tile output registers arrived 43 ps after the mean
 on the routed layout, while the estimate had them within 25 ps.
 
-Scheduled offsets stay within 100 ps either way and are not applied to port registers.
+Scheduled offsets stay within 100 ps either way at every pin of the group and are not applied to
+port registers. ``make clock-tree`` holds each ``wclk`` pin to that window at SS, TT and FF and
+counts each one's distance from the group's offset in the skew.
 
 =====================  ==================================  ===================================
 Sink group             Offset                              Path served
 =====================  ==================================  ===================================
 macro write clocks     advanced by the missing macro       hold at the macro write inputs
                        input hold plus 10 ps, in steps of  (50 ps, typical view) from the
-                       10 ps, at most 90 ps                write stage
+                       10 ps, at most 90 ps; a pin more    write stage
+                       than 95 ps early is delayed by a
+                       buffer in the ECO
 macro read clocks      none, level with the mean of the    column read starts on time, so the
                        registers                           ``tile_ready`` stall budget is kept
 =====================  ==================================  ===================================
@@ -761,8 +770,9 @@ Hold at the macro read address inputs is repaired by hold buffers next to the ma
 A read-clock advance is added only if placed timing of the column read needs one, and then the
 ``tile_ready`` stall budget shrinks by the same amount. An advanced launch moves hold risk onto
 the 256-bit port registers and onto scan paths at the FF corner. That risk is repaired by hold
-buffers, whose area is counted at both corners. The final table of offsets, with the slack of
-each path with and without its offset, is produced from the routed database.
+buffers, whose area is counted at both corners. The final table of offsets (runs/offsets.txt),
+with the group's mean and worst pin offset and the slack of each path with and without its offset,
+is produced from the final database.
 
 Timing plan
 ===========

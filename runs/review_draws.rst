@@ -114,6 +114,26 @@ and fails on any marker and on any window that none of the seeds drew. It names 
 by the middle of the small shapes of its cut (the midpoint of their 5th and 95th percentiles,
 scripts/drawn_windows.py).
 
+Release 1.3, trial-16 and run full-13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drc-review`` ran the 26 seeds of ``drc_seeds`` in full on the final GDS and database of
+trial-16, two draws at a time on 4 cores each (about 5 minutes a draw), while run full-13 was being
+built; 11 of them ran first in a direct call of scripts/drc_review.sh on the same files and were
+read again. Run full-13's database is trial-16's byte for byte and its GDS the same but for the
+stream header dates (scripts/gds_same.py), so the draws stand for release 1.3. Every seed drew the
+windows that it had drawn on release 1.2. The output is kept in
+`drc_review_full_13.txt <drc_review_full_13.txt>`_.
+
+=========================  =================================================================
+Draws                      Result
+=========================  =================================================================
+seed 0 (the release run)   36 windows, 0 markers (51,949 in the 15 stock rules)
+25 further seeds           36 windows each, 0 markers in every draw (48,626 to 53,893 markers
+                           a draw in the stock rules, which are not judged)
+windows drawn              162 of 162 at least once
+=========================  =================================================================
+
 Release 1.2, run full-12
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,7 +12,7 @@ register ring. The block is implemented flat in ASAP7 at 1.125 GHz (888.8 ps) as
 
 ![Floorplan of the final database](doc/layout.png)
 
-The picture is drawn from the final database of run full-12 (release 1.2) by `make layout-picture`
+The picture is drawn from the final database of run full-13 (release 1.3) by `make layout-picture`
 (scripts/layout_picture.py). It shows the eight register files with their pin edges (read data pins
 in red), the placed standard cells coloured by unit, and the north and west pin bands, without fill
 and power straps. Descriptors enter at the north-west and feed the address generators and the
@@ -24,141 +24,121 @@ stage and the register files, and tiles leave at the north-east.
 | release | commit | run | build | sign-off | project's own checks |
 |---|---|---|---|---|---|
 | 1.0 | a12d6a2 | full-6 | `make signoff FLOW_THREADS=11 SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record`, every stage from a clean checkout | SIGNOFF PASS, 28 passed | all passed |
-| 1.1 | 9bd9a2a | full-10 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-10` (`make signoff` with `--record`, then `signoff run --release`), every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed (the record compared); pending empty | all passed |
-| 1.2 | 82756a4 | full-12 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-12`, every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed (the record compared); pending empty | all passed |
+| 1.1 | 9bd9a2a | full-10 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-10`, every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed; pending empty | all passed |
+| 1.2 | 82756a4 | full-12 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-12`, every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed; pending empty | all passed |
+| 1.3 | 90ebfed | full-13 | `make release FLOW_THREADS=11 SIGNOFF_CORES=11 RUN_NAME=full-13`, every stage from a clean checkout | `--record`: SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed (the record compared); pending empty | all passed |
 
-Release 1.1 carries transition limits of 160 ps on data pins and 80 ps on clock pins in both
-modes' constraints, built to in every stage and held by sign-off's electrical check and
-`make clock-slew`; hand-off Liberty views with the derates, a late and an early view per mode and
-corner, checked one-sided against a derated reference timer; an ECO in two rounds a mode, whose
-second round reads the first one's repairs on freshly extracted wires; clock gates whose registers
-arrive more than 25 ps from the register mean, and the tree of the ungated registers when its mean
-lies more than 10 ps from the gated registers' mean, hung again on the placement estimate and on
-global-route parasitics; and an ECO slew repair that buffers a net of one load group at its driver.
-
-Release 1.2 reads the clock gates (ICG cells) in every stage and check as sign-off does, with the
-condition taken off their falling clock arc (flow/icg_liberty.py). With the kit's views, OpenSTA
-passed no clock through a gate whose test enable shift holds at 1, so that in every shift session
-of the flow 7,710 of the 8,363 registers had no clock: the ECO's shift hold was read on other paths
-than sign-off's (+3.72 ps against sign-off's +1.77 ps in release 1.1), and the shift views and the
-hold-buffer check freed `scan_en` to get clocks back. Release 1.2 holds `scan_en` at 1 in all of
-them, as sign-off does. Its tree and routed databases are release 1.1's byte for byte; the ECO's
-shift rounds now read sign-off's paths and leave +3.0 ps of shift hold at FF. The comments of the
-flow, constraints, scripts and testbenches were rewritten in the same release. The cause and the
-runs are in [runs/full_12.rst](runs/full_12.rst).
-
-The first release 1.1 build, run full-8 from commit 55b973f, passed sign-off but missed the port
-register window of the specification (39.0 ps at SS against 30 ps), because the tree builder
-delayed the ungated registers' own tree to the clock gates' pins rather than to the registers
-behind them. Release 1.1 became commit 9bd9a2a and run full-10. Run full-7
-([runs/full_7.rst](runs/full_7.rst)) was the first build of the transition limits, trial-12 and
-full-8 are recorded in [runs/full_8.rst](runs/full_8.rst), and trials 13 to 15, full-9 and full-10
-in [runs/full_10.rst](runs/full_10.rst).
+Release 1.3 holds every register-file write clock (`wclk`) within 100 ps of the flop mean, either
+way, at SS, TT and FF, and `make clock-tree` judges each pin. The write gates are hung on the tree
+at the scheduled 90 ps advance, but the tap that the tree step picks for each gate weighs distance
+against arrival, so the eight pins spread over about 20 ps; in release 1.2 the write clock of bank 1
+arrived 101.2 ps before the flop mean at SS. The ECO's first round now puts a buffer ahead of each
+write gate whose `wclk` is more than 95 ps early at SS on the routed database (flow/write_clocks.tcl,
+flow/eco.tcl). The limits file sets `cells` to the planned 34,400 synthesized cells. The runs and
+the measurements of release 1.2 against the new check are in [runs/full_13.rst](runs/full_13.rst),
+and the earlier releases' changes in the records that [runs/](runs/README.rst) lists.
 
 ## Targets and results
 
-Release 1.2 figures are from run full-12 and release 1.1 figures from run full-10. Setup and hold
+Release 1.3 figures are from run full-13 and release 1.2 figures from run full-12. Setup and hold
 are sign-off's, with extracted parasitics, 5% OCV and the specified uncertainty.
 
-| target | specification | release 1.2 (full-12) | release 1.1 (full-10) | source | status in 1.2 |
+| target | specification | release 1.3 (full-13) | release 1.2 (full-12) | source | status in 1.3 |
 |---|---|---|---|---|---|
-| clk_core period, setup | 888.8 ps | WNS +3.3 ps at SS, +140.2 ps at TT, +210.4 ps at FF | +3.3, +140.8, +210.4 ps | sign-off slack | met |
-| hold, func | 0 ps at SS, TT and FF | +18.2 ps at SS, +10.3 ps at TT, +3.2 ps at FF | +18.1, +10.3, +3.2 ps | sign-off slack | met |
-| hold, shift | 0 ps at SS, TT and FF | +18.2 ps at SS, +10.3 ps at TT, +3.0 ps at FF | +18.1, +10.3, +1.8 ps | sign-off slack | met |
-| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +470.3 ps at SS (on the reset pins), +581.5 ps at TT, +641.8 ps at FF | +470.3, +581.5, +641.0 ps | sign-off slack | met |
+| clk_core period, setup | 888.8 ps | WNS +3.3 ps at SS, +140.2 ps at TT, +210.5 ps at FF | +3.3, +140.2, +210.4 ps | sign-off slack | met |
+| hold, func | 0 ps at SS, TT and FF | +18.2 ps at SS, +10.1 ps at TT, +3.2 ps at FF | +18.2, +10.3, +3.2 ps | sign-off slack | met |
+| hold, shift | 0 ps at SS, TT and FF | +18.2 ps at SS, +10.1 ps at TT, +3.2 ps at FF | +18.2, +10.3, +3.0 ps | sign-off slack | met |
+| setup, shift | 10 ns scan_clk, 888.8 ps bound on the reset pins | +470.5 ps at SS (on the reset pins), +581.5 ps at TT, +641.8 ps at FF | +470.3, +581.5, +641.8 ps | sign-off slack | met |
 | throughput, requests | 990 per 1000 cycles | 1000 | 1000 | `+test=workload` | met |
 | throughput, output lines | 990 per 1000 cycles | 994 | 994 | `+test=workload` | met |
-| data transition | 160 ps (specification, section Transition limits) | worst 141.5 ps at SS, 137.8 ps at FF; 0 pins over | 141.5, 137.8 ps | sign-off electrical, `make transitions` | met |
-| clock transition | 80 ps at every clock pin | worst 61.2 ps at SS, 0 of 11,382 pins over | 61.2 ps | `make clock-slew` | met |
-| clk_core insertion delay | at most 350 ps | 320.5 ps SS, 248.6 ps TT, 209.4 ps FF | the same | `make clock-tree` | met |
-| skew outside scheduled offsets | at most 80 ps | 48.7 ps SS, 43.3 ps TT, 42.0 ps FF | the same | `make clock-tree` | met |
-| scheduled offsets | within 100 ps, none at port registers | write clocks -91.5 ps SS, -72.2 ps TT, -62.0 ps FF | the same | runs/offsets.txt, `make offsets` | met |
+| data transition | 160 ps (specification, section Transition limits) | worst 141.5 ps at SS, 137.8 ps at FF; 0 pins over (trial-16, whose final database is full-13's) | 141.5, 137.8 ps | sign-off electrical, `make transitions` | met |
+| clock transition | 80 ps at every clock pin | worst 61.2 ps at SS, 0 of 11,386 pins over | 61.2 ps | `make clock-slew` | met |
+| clk_core insertion delay | at most 350 ps, every sink | 320.6 ps SS, 248.6 ps TT, 209.4 ps FF | 320.5, 248.6, 209.4 ps | `make clock-tree` | met |
+| skew outside scheduled offsets | at most 80 ps | clk_core 48.9 ps SS, 43.3 ps TT, 42.0 ps FF; clk_ring 16.4, 10.6, 7.6 ps | clk_core 48.7, 43.3, 42.0 ps | `make clock-tree` | met |
+| scheduled offsets | within 100 ps either way at every pin, none at port registers | write clocks: worst pin -94.9 ps SS, -74.7 ps TT, -65.2 ps FF (group mean -88.0, -69.8, -60.1 ps) | worst pin -101.2, -80.0, -68.8 ps (mean -91.5, -72.2, -62.0 ps) | runs/offsets.txt, `make clock-tree`, `make offsets` | met (missed at SS in 1.2) |
 | north-edge port registers from their mean | within 30 ps | 20.7 ps SS, 20.5 ps TT, 20.6 ps FF | the same | `make clock-tree` | met |
-| hold buffers | under 8% of standard-cell area | 1.91% inserted; 0.49% (func) and 0.70% (shift) needed at FF | 1.90%; 0.49% and 0.70% | `make hold-buffers` | met |
+| hold buffers | under 8% of standard-cell area | 1.91% inserted; 0.48% (func) and 0.69% (shift) needed at FF | 1.91%; 0.49% and 0.70% | `make hold-buffers` | met |
 | SLVT share | at most 32% of cells | 9.50% | 9.50% | `make cell-mix` | met |
 | static IR drop | at most 3% per rail | 2.56% (17.9 mV), bumps at 40 um | the same | sign-off ir | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner and mode | met | sign-off electrical | met |
-| DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7); DRC 0 markers on all 162 windows over seed 0 and the review seeds | clean; 17 windows never drawn by sign-off's deck | sign-off, `make drc-review` | met |
+| DRC, LVS, routing, antenna | clean | clean (antenna: no rules in ASAP7); DRC 0 markers on all 162 windows over the 26 review seeds | clean; 0 markers on all 162 windows | sign-off, `make drc-review` | met |
 | equivalence, RTL match, crossings, structure | pass | pass | pass | sign-off | met |
 | gate-level simulation | pass | 22 of 22 runs on both netlists | 22 of 22 | sign-off gatesim | met |
 | mutants | 85% of all, 70% of control | 100% (30 of 30), 95% (19 of 20) | 100%, 95% | sign-off mutants | met |
 | scan shift through every chain | pass | 8 chains, 8,355 flops, 0 mismatches | the same | `make scan-sim` | met |
 | four-state reset simulation | no unknown control output | RTL, synthesized and final netlists pass | pass | `make reset-sim`, `reset-sim-final` | met |
 | shift-mode hold exception | proved | 7 first stages, SE held at 1, D ignored | the same | `make shift-exception` | met |
-| timing views | never more optimistic than the derated timer | 0 optimistic arcs; at most 8.8 ps pessimistic (bound 15, derived in the integration notes); shift views with `scan_en` at 1 | the same, shift views with `scan_en` free | `make check-views` | met |
+| timing views | never more optimistic than the derated timer | 0 optimistic arcs; at most 8.8 ps pessimistic (bound 15, derived in the integration notes) | the same | `make check-views` | met |
 | outline | at most 14,930 um2 | 172.80 x 86.40 um, 14,929.9 um2 | the same | sign-off goals | met |
 | utilization at start | 54% | 54.5% at floorplan; 58.9% routed (cells, taps and macros over the core) | 54.5%, 58.9% | check-floorplan, sign-off placement | met |
-| size | about 34,400 synthesized cells | 34,421 synthesized, 38,687 placed without fill, 6,146.9 um2 | 34,421, 38,681, 6,146.5 um2 | sign-off size and placement | met |
+| size | about 34,400 synthesized cells (sign-off allows 1.5 times) | 34,421 synthesized, 38,692 placed without fill, 6,147.4 um2 | 34,421, 38,687, 6,146.9 um2 | sign-off size and placement | met |
 
 Hold-buffer area of the final database, by mode and corner (`make hold-buffers`). A buffer counts
 as needed where the hold slack through it is smaller than its own delay, so that the path would
 miss without it. This is an estimate, since removing one buffer also changes its neighbours' loads.
-Release 1.1 counted the shift figures with `scan_en` free, release 1.2 with `scan_en` at 1 as
-sign-off times shift.
+The two write clock buffers of the ECO are not hold buffers and are not counted.
 
 | release | corner | mode | hold buffers | area (um2) | share | needed | needed area (um2) | needed share |
 |---|---|---|---|---|---|---|---|---|
+| 1.3 | SS | func | 1,611 | 117.4 | 1.91% | 0 | 0.0 | 0.00% |
+| 1.3 | SS | shift | 1,611 | 117.4 | 1.91% | 5 | 0.4 | 0.01% |
+| 1.3 | FF | func | 1,611 | 117.4 | 1.91% | 401 | 29.2 | 0.48% |
+| 1.3 | FF | shift | 1,611 | 117.4 | 1.91% | 582 | 42.4 | 0.69% |
 | 1.2 | SS | func | 1,608 | 117.2 | 1.91% | 0 | 0.0 | 0.00% |
 | 1.2 | SS | shift | 1,608 | 117.2 | 1.91% | 5 | 0.4 | 0.01% |
 | 1.2 | FF | func | 1,608 | 117.2 | 1.91% | 410 | 29.9 | 0.49% |
 | 1.2 | FF | shift | 1,608 | 117.2 | 1.91% | 588 | 42.9 | 0.70% |
-| 1.1 | SS | func | 1,602 | 116.8 | 1.90% | 1 | 0.1 | 0.00% |
-| 1.1 | SS | shift | 1,602 | 116.8 | 1.90% | 24 | 1.7 | 0.03% |
-| 1.1 | FF | func | 1,602 | 116.8 | 1.90% | 417 | 30.4 | 0.49% |
-| 1.1 | FF | shift | 1,602 | 116.8 | 1.90% | 587 | 42.8 | 0.70% |
-| 1.0 | SS | func | 1,770 | 129.0 | 2.15% | 10 | 0.7 | 0.01% |
-| 1.0 | SS | shift | 1,770 | 129.0 | 2.15% | 11 | 0.8 | 0.01% |
-| 1.0 | FF | func | 1,770 | 129.0 | 2.15% | 723 | 52.7 | 0.88% |
-| 1.0 | FF | shift | 1,770 | 129.0 | 2.15% | 1,098 | 80.0 | 1.33% |
 
-Sign-off power on the workload is 75.2 mW in release 1.2, of which 59.9 mW is the register files'
+Sign-off power on the workload is 75.2 mW in release 1.3, of which 59.9 mW is the register files'
 Liberty internal power and the specified 2 mW each. Figures that rest on the register file's
 typical-only timing view (macro paths and the write offset) are estimates. Every run is recorded
-in [runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-12.
+in [runs/](runs/README.rst), and runs/signoff.csv holds the figures of run full-13.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 82756a4. Run full-12 is one `make release FLOW_THREADS=11 SIGNOFF_CORES=11
-RUN_NAME=full-12` from a clean checkout of that commit, every stage from an empty build folder:
+Release 1.3 is commit 90ebfed. Run full-13 is one `make release FLOW_THREADS=11 SIGNOFF_CORES=11
+RUN_NAME=full-13` from a clean checkout of that commit, every stage from an empty build folder:
 `make signoff` with `--record`, which writes the views, the whole sign-off run and the own checks,
 and then the whole sign-off run again with `--release`, which compares the figures with that
-record. The sign-off command refuses the two flags in one run. Its final database is byte-identical
-to that of run full-11, an earlier build of 486cd73 that differed only in comments of the
-constraints and one line of flow/scan_chains.tcl. The commits after 82756a4 change the README,
-doc/ and runs/, runs/signoff.csv (the record of full-12), doc/layout.png, and the DRC review targets (`make
-drc-review` with its seed list, `make drc-screen`, scripts/drawn_windows.py and
-scripts/drc_screen.py, and the removal of `make drc-windows`); no stage input.
+record. The sign-off command refuses the two flags in one run. The commits after 90ebfed change the
+README, doc/, runs/ (with runs/signoff.csv, the record of full-13) and doc/layout.png, and one
+comment of flow/eco.tcl (below); no check.
 
 - Signed off: `signoff run --record` printed `SIGNOFF PASS tge: 27 passed` and `signoff run
   --release` printed `SIGNOFF PASS tge: 28 passed`, the record check included, in both modes at SS,
   TT and FF, with signoff/pending empty. Not applicable there: lock (the clean checkout has no lock
-  to compare), frozen views, antenna (no ASAP7 rules), rebuilt views, levels (one flat level) and
-  faults. The view manifest reads commit 82756a4, tree clean, run full-12.
+  to compare; `signoff lock` passes in this checkout), frozen views, antenna (no ASAP7 rules),
+  rebuilt views, levels (one flat level) and faults. The view manifest reads commit 90ebfed, tree
+  clean, run full-13.
 - The project's own checks all passed on the same build: the hand-off views and their check, the
-  clock tree (the port register window included), the cell mix, the hold-buffer table, the clock
-  slew, the offset table against runs/offsets.txt, the shift-mode exception, the scan shift through
-  all eight chains, the four-state reset simulation on the RTL, synthesized and final netlists, and
-  the return port simulation with its mutant.
+  clock tree (every `wclk` pin, the insertion delay at every sink, both clocks' skew and the port
+  register window), the offset check seen failing on the two moved copies of the arrivals at each
+  corner, the cell mix, the hold-buffer table, the clock slew, the offset table against
+  runs/offsets.txt, the shift-mode exception, the scan shift through all eight chains, the
+  four-state reset simulation on the RTL, synthesized and final netlists, and the return port
+  simulation with its mutant.
 - DRC review, outside the release run (`make drc-review`): sign-off's DRC with the 26 seeds of
-  `drc_seeds` in the Makefile found 0 markers in every draw and drew all 162 windows between them.
-  The seeds were chosen from the draws of seeds 0 to 445 on the release 1.1 GDS, and each of them
-  drew the same windows on the release 1.2 database, run on run full-11's copy of it
-  ([runs/review_draws.rst](runs/review_draws.rst), with further mutant draws).
+  `drc_seeds` in the Makefile found 0 markers in every draw and drew all 162 windows between them,
+  each seed the windows that it drew on release 1.2. It ran on trial-16's GDS and database, which
+  are full-13's ([runs/review_draws.rst](runs/review_draws.rst)).
+- Commit 0a01370 corrects a comment in flow/eco.tcl (the delay of the write clock buffers), which
+  makes the ECO stage run again by content. Trial-17 ran `make finish FLOW_THREADS=11` from that
+  commit on a copy of run full-13's build: the ECO's output database was full-13's byte for byte,
+  so the final stage, whose input it is, did not run again.
 - Open: one mutant of sign-off's control draw survives (19 of 20 caught). It inverts the reset term
   of the return port's clock-gate enable (`rd_valid | reset` in rtl/tge_return.sv). It changes no
   port, and the sign-off bench may not reach inside the design, so the sign-off draw cannot see it.
   The return port's unit testbench sees it (`make return-sim-mutant`: 5,266 misses).
-- Thin figures: setup at SS is +3.3 ps, and hold at FF +3.2 ps in func and +3.0 ps in shift. The
-  ECO repairs setup to 2 ps and hold to 3 ps and then stops, so these margins are what it leaves.
+- Thin figures: setup at SS is +3.3 ps and hold at FF +3.2 ps in both modes; the ECO repairs setup
+  to 2 ps and hold to 3 ps and then stops, so these margins are what it leaves. The worst write
+  clock is 5.1 ps inside the offset limit at SS (bank 3, -94.9 ps), the margin that the ECO's 95 ps
+  threshold leaves to a pin that it does not buffer.
 
-Release 1.1 (commit 9bd9a2a, run full-10) passed sign-off with `--record` (27 passed) and
-`--release` (28 passed). Its shift hold at FF was +1.8 ps where its ECO had read +3.7 ps, and its
-DRC review drew 145 of the 162 windows with sign-off's deck (seeds 0 to 45), the other 17 only with
-the platform's deck. Both are closed in release 1.2.
-
-Release 1.0 (commit a12d6a2, run full-6) stays buildable from its commit. Its Liberty views carried
-no on-chip variation and were optimistic against the derated timer by up to 57 ps on input setup,
-and its constraints set no transition limit.
+Release 1.2 (commit 82756a4, run full-12) passed sign-off with `--record` (27 passed) and
+`--release` (28 passed), and its DRC review drew all 162 windows with 0 markers. Measured with
+the per-pin check of release 1.3, its write clock of bank 1 arrived 101.2 ps before the flop mean at
+SS, 1.2 ps beyond the specification's 100 ps; its former check judged only the group mean
+(-91.5 ps). Release 1.0 (commit a12d6a2, run full-6) stays buildable from its commit.
 
 `make views` writes the hand-off views into build/tge/views, and `make check-views` checks them
 against the netlist, the floorplan's pin lists, the layout and a reference timer session.
@@ -211,7 +191,8 @@ and the proof of the shift-mode exception on the placed database.
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run, then the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `RUN_NAME` names the run in the view manifest) |
 | `make release` | `make signoff` with `SIGNOFF_FLAGS=--record`, then `signoff run --release` against that record: the release build |
 | `make views`, `make check-views` | the hand-off views and their check |
-| `make clock-tree`, `make clock-slew`, `make transitions` | the clock-tree targets, the clock pin transitions against the SDC limit, and a census of input pin transitions |
+| `make clock-tree`, `make clock-tree-cases` | the clock-tree targets of each corner on the final database's sink arrivals, and the offset check seen failing on copies of the arrivals with one `wclk` moved 106 ps either way |
+| `make clock-slew`, `make transitions` | the clock pin transitions against the SDC limit, and a census of input pin transitions |
 | `make drc-review` | sign-off's DRC on the seeds of `drc_seeds`, which draw every window of the current build between them, outside `make signoff` |
 | `make drc-screen SCREEN="FIRST LAST"` | the windows that each seed in the range draws, read from the window files of sign-off's DRC, which is stopped before its deck runs; for choosing `drc_seeds` only |
 | `make offsets`, `make offsets-update` | the offset table of the final database against runs/offsets.txt, and its replacement |
