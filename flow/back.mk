@@ -5,10 +5,10 @@ offset_table := runs/offsets.txt
 # inputs of each stage
 cts_inputs := $(tge)/place/tge.odb flow/cts.tcl flow/gate_taps.tcl flow/scan_chains.tcl flow/balance.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
 route_inputs := $(tge)/cts/tge.odb flow/route.tcl flow/wire_rc.tcl flow/routing_layers.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc $(gate_libraries)
-eco_inputs := $(tge)/route/tge.odb flow/eco.tcl flow/write_clocks.tcl flow/port_reference.tcl scripts/corner_liberty.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(gate_libraries)
+eco_inputs := $(tge)/route/tge.odb flow/eco.tcl flow/write_clocks.tcl scripts/clock_sinks.tcl flow/port_reference.tcl scripts/corner_liberty.tcl flow/libraries.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(gate_libraries)
 finish_inputs := $(tge)/eco/tge.odb flow/finish.tcl
 views_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef flow/views.tcl scripts/view_reference.tcl scripts/corner_liberty.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl $(gate_libraries)
-offsets_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/offset_table.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(gate_libraries)
+offsets_inputs := $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/offset_table.tcl scripts/clock_sinks.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(gate_libraries)
 
 $(tge)/stamps/cts.sha: $(tge)/place/tge.odb
 $(tge)/stamps/route.sha: $(tge)/cts/tge.odb
@@ -95,7 +95,7 @@ clock_arrivals := $(foreach corner,$(corners),$(tge)/final/clock_arrivals_$(corn
 
 $(tge)/final/tge.spef: $(tge)/final/tge.odb ;
 
-$(tge)/final/clock_arrivals_%.txt: $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/clock_tree.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc | $(gate_libraries)
+$(tge)/final/clock_arrivals_%.txt: $(tge)/final/tge.odb $(tge)/final/tge.spef scripts/clock_tree.tcl scripts/clock_sinks.tcl scripts/timing_session.tcl scripts/corner_liberty.tcl constraints/func.sdc | $(gate_libraries)
 	@rm -f $@
 	@TGE_CORNER=$* $(openroad) -log $(tge)/final/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null \
 		|| { tail -5 $(tge)/final/clock_tree_$*.log; echo "FAIL $* clock tree: no arrivals"; rm -f $@; exit 1; }

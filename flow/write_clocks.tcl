@@ -9,18 +9,8 @@ read_spef $::env(TGE_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# arrival midway between early and late, as in scripts/clock_tree.tcl
-proc arrival {pin} {
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-}
-
-set times {}
-foreach pin [all_registers -clock_pins -clock clk_core] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend times [arrival $pin]
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+source scripts/clock_sinks.tcl
+set mean [flop_mean]
 
 set file [open $::env(TGE_WRITE_CLOCKS) w]
 foreach macro [[ord::get_db_block] getInsts] {

@@ -7,20 +7,7 @@ source scripts/timing_session.tcl
 # kinds: flop and port (scan flops of clk_core, port for the north-edge port registers), read and write
 # (the register files' rclk and wclk) and ring (scan flops of clk_ring).
 
-# arrival midway between early and late
-proc arrival {pin} {
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-}
-
-proc scan_flop_clocks {clock} {
-    set pins {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
+source scripts/clock_sinks.tcl
 
 # port registers: the flops that the north-edge inputs reach and that drive the north-edge outputs
 set north_inputs [get_ports {desc_valid desc_data* req_ready rd_* tile_ready}]

@@ -80,18 +80,8 @@ set corner $::env(TGE_CORNER)
 set mode func
 source scripts/timing_session.tcl
 
-proc arrival {pin} {
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-}
-
-# flops and the register files' write clocks
-set flop_times {}
-foreach pin [all_registers -clock_pins -clock clk_core] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend flop_times [arrival $pin]
-    }
-}
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+source scripts/clock_sinks.tcl
+set flop_mean [flop_mean]
 
 # each register file's offset and the slack at its write inputs
 # the slack without the offset is derived from the slack with it, macro by macro, because moving the capture edge
