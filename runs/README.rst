@@ -40,6 +40,7 @@ full-12       depth 6              sign-off pass   +3.3    0        +3.0      0 
 trial-16      depth 6              sign-off pass   +3.3    0        +3.2      0          0      38,692  6,147.4       58.9%         `full-13 <full_13.rst>`_
 full-13       depth 6              sign-off pass   +3.3    0        +3.2      0          0      38,692  6,147.4       58.9%         `full-13 <full_13.rst>`_
 trial-17      depth 6              ECO             +3.3    0        +3.2      0          0      38,692  6,147.4       58.9%         `full-13 <full_13.rst>`_
+trial-18      depth 6              ECO             +3.3    0        +3.2      0          0      38,692  6,147.4       58.9%         `full-13 <full_13.rst>`_
 ============  ===================  ==============  ======  =======  ========  =========  =====  ======  ============  ============  ======================
 
 The size study and the throughput miss that set ``QUEUE_DEPTH`` are recorded in
@@ -60,7 +61,8 @@ shortened SDC comments. Run full-12 is the release 1.2 build, and its final data
 byte for byte. Trial-16 ran the ECO of release 1.3, which delays the write clocks that come near
 the 100 ps offset limit, on the routed database of release 1.2, and sign-off and the own checks
 on its result; run full-13 is the release 1.3 build, and trial-17 ran the ECO again after a
-comment change and gave full-13's database. Further mutant draws on release 1.0 and
+comment change and gave full-13's database, as did trial-18 after the clock sink definitions were
+shared. Further mutant draws on release 1.0 and
 DRC window draws on the release 1.1 builds and on release 1.2 are in `review draws <review_draws.rst>`_.
 Runs full-2 onward are sign-off figures after both ECO passes (setup at SS, hold the worst of both
 modes at FF). full-2 failed equivalence, see its record.

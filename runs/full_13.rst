@@ -117,3 +117,14 @@ FLOW_THREADS=11`` from a clean checkout of that commit with a copy of run full-1
 synthesis to routing were taken by content, the ECO ran its four rounds again and listed and
 buffered the same two write gates, and its output database equalled full-13's byte for byte
 (sha256 c9ddabd5...), so the final stage did not run again.
+
+Trial-18
+--------
+
+The commit after 0a01370 moves the arrival, scan flop and flop mean definitions of
+scripts/clock_tree.tcl, scripts/offset_table.tcl and flow/write_clocks.tcl into
+scripts/clock_sinks.tcl, an input of the ECO stage. Trial-18 was ``make finish FLOW_THREADS=11``
+in trial-16's build from that commit: the ECO listed the same two gates at the same offsets, and its
+output database equalled full-13's byte for byte. ``make clock-tree``, ``make clock-tree-cases``
+and ``make offsets`` then passed, and the regenerated arrival files of the three corners and the
+offset table equal the earlier ones byte for byte.

@@ -101,8 +101,9 @@ RUN_NAME=full-13` from a clean checkout of that commit, every stage from an empt
 `make signoff` with `--record`, which writes the views, the whole sign-off run and the own checks,
 and then the whole sign-off run again with `--release`, which compares the figures with that
 record. The sign-off command refuses the two flags in one run. The commits after 90ebfed change the
-README, doc/, runs/ (with runs/signoff.csv, the record of full-13) and doc/layout.png, and one
-comment of flow/eco.tcl (below); no check.
+README, doc/, runs/ (with runs/signoff.csv, the record of full-13) and doc/layout.png, one comment
+of flow/eco.tcl, and the move of the clock sink definitions into scripts/clock_sinks.tcl (both
+below); no check's bound.
 
 - Signed off: `signoff run --record` printed `SIGNOFF PASS tge: 27 passed` and `signoff run
   --release` printed `SIGNOFF PASS tge: 28 passed`, the record check included, in both modes at SS,
@@ -124,7 +125,10 @@ comment of flow/eco.tcl (below); no check.
 - Commit 0a01370 corrects a comment in flow/eco.tcl (the delay of the write clock buffers), which
   makes the ECO stage run again by content. Trial-17 ran `make finish FLOW_THREADS=11` from that
   commit on a copy of run full-13's build: the ECO's output database was full-13's byte for byte,
-  so the final stage, whose input it is, did not run again.
+  so the final stage, whose input it is, did not run again. The commit after it puts the arrival,
+  scan flop and flop mean definitions, which the ECO's write clock list, the offset table and the
+  clock-tree check each carried, into scripts/clock_sinks.tcl; trial-18 reran the ECO from it with
+  the same result, and the regenerated clock arrivals and offset table equal full-13's.
 - Open: one mutant of sign-off's control draw survives (19 of 20 caught). It inverts the reset term
   of the return port's clock-gate enable (`rd_valid | reset` in rtl/tge_return.sv). It changes no
   port, and the sign-off bench may not reach inside the design, so the sign-off draw cannot see it.
